@@ -1,0 +1,267 @@
+Protocol model checks
+=====================
+
+Two protocols of the router are checked with explicit-state models in Murphi before their RTL is
+written: the credit link with its ready and active levels, and the allocation pipeline from VC
+selection to the output stage. Both models advance one clock cycle per rule and take every input
+(resets, new packets, buffer reads, credit returns) as a free choice in each cycle. A message
+that the receiving state does not expect is an error in both.
+
+The models are in ``model/murphi/``. ``make model`` generates the verifiers with rumur, compiles
+them with ``cc -O2 -mcx16``, runs each configuration on two threads with a limit of five minutes
+and exits non-zero if any configuration fails. A configuration that must show a counterexample
+passes only when the verifier reports exactly that error. Everything is built in ``build/model/``.
+
+.. list-table:: Configurations of ``make model``
+   :header-rows: 1
+
+   * - configuration
+     - constants changed
+     - expected result
+     - states
+     - run time
+   * - ``link``
+     - none
+     - no error
+     - 405,278
+     - 54 s
+   * - ``link_ready_low_1``
+     - ``READY_LOW = 1``
+     - no credit duplicated (invariant fails)
+     - varies
+     - under 5 s
+   * - ``link_ready_low_2``
+     - ``READY_LOW = 2``
+     - body without its head
+     - varies
+     - under 5 s
+   * - ``link_keep_discard``
+     - ``DRAIN_ENDS_DISCARD = false``
+     - head while discarding
+     - varies
+     - under 15 s
+   * - ``alloc``
+     - none
+     - no error
+     - 275,754
+     - 33 s
+   * - ``alloc_two``
+     - ``NO = 2``, ``ALLOW = 2``, ``SAT = 2``, ``AGE_MAX = 0``
+     - no error
+     - 461,193
+     - 63 s
+   * - ``alloc_two_drop_is_loss``
+     - as ``alloc_two``, ``DROP_IS_LOSS = true``
+     - output idle while a front flit for it is grantable
+     - varies
+     - under 5 s
+   * - ``alloc_two_no_hints``
+     - as ``alloc_two``, ``HINTS = false``
+     - output idle while a front flit for it is grantable
+     - varies
+     - under 15 s
+   * - ``alloc_two_no_pass_over``
+     - as ``alloc_two``, ``PASS_OVER = false``
+     - output idle while a front flit for it is grantable
+     - varies
+     - under 15 s
+   * - ``alloc_two_flight_3``
+     - as ``alloc_two``, ``FLIGHT = 3``
+     - grant without a credit
+     - varies
+     - under 5 s
+
+State counts of the passing configurations repeat exactly. The count and the time at which a
+counterexample is reported depend on the order in which the two threads meet it, so they vary
+from run to run.
+
+Credit link
+-----------
+
+``link.m`` holds one direction of a link. The sender has a credit counter, an open flag and a cut
+flag per VC, the edge detector of ``tx_ready`` and the registered ``tx_active``. Its flits come
+from a source that keeps the packet order of each VC. The receiver has a queue per VC in a
+shared pool, the discard state for out-of-range packets, a pending-credit counter per VC fed by
+buffer reads and by discarded flits, the draining state with poisoned-tail injection, and the
+registered ``rx_ready``. A consumer reads the front flit of any VC in any cycle. Each of the flit,
+credit, ready and active wires has one register. Either side can be reset in any cycle.
+
+The size is two VCs, an allowance of two, a pool of four entries (no spare entry, as at four and
+eight VCs) and packets of one or two flits, of which the two-flit kind can be out of range.
+
+The model checks:
+
+* No flit is accepted beyond the allowance, and no entry is written beyond the pool.
+* For every VC the sender's counter, the flits in the output register and on the wire, the
+  accepted flits in the buffer, the pending credits and the credits in the register and on the
+  wire add up to at most the allowance (no credit duplicated).
+* In a quiet link (both sides out of reset, ready high, nothing in flight or buffered) every
+  counter equals the allowance (no credit lost).
+* At link receive and at the consumer, a body or tail never arrives without its head, a head
+  never arrives inside an open packet, and a tail belongs to the same packet as its head.
+* A credit never arrives at a full counter or in the cycle in which the counter is loaded.
+* From every state the link can reach a quiet state without any further reset (liveness), and
+  no state is stuck.
+
+It leaves out the flit payload (a one-bit packet tag stands for it), SEC-DED, routing, the
+linked lists and free bitmap (a queue per VC stands for them), the allocator (the source offers
+a flit while ready is high only if its counter is non-zero, which ``alloc.m`` checks) and
+clock-domain effects (both sides share one clock).
+
+Rules of the link
+~~~~~~~~~~~~~~~~~
+
+#. Once ``rx_ready`` has fallen it stays low for at least 1 + d\ :sub:`r` + d\ :sub:`f` cycles,
+   where d\ :sub:`r` and d\ :sub:`f` are the register stages on the ready and flit wires between
+   the two partitions. The model (one stage each) needs three cycles. The receiver enforces this
+   with its own counter, because a partner's sender reset can lower ``rx_active`` for a single
+   cycle and the drain that follows can end at once when the buffer is empty.
+#. Draining ends the discard state of every input VC, because the tail of a discarded packet
+   never comes once the partner's sender has been reset.
+#. The receiver accepts a flit only on its own registered ``rx_ready``. A flit that arrives while
+   it is low is ignored and is not an error.
+#. While draining, and in the cycle in which ``rx_active`` falls, pending credits are cleared and
+   ``rx_credit`` is low. Reads during draining and reads of injected tails return no credit.
+#. An injected tail needs an entry that is free at the start of the cycle. At most one is written
+   per cycle, lowest VC first. Draining ends when the buffer is empty, every tail is written and
+   ``rx_active`` is high, and ``rx_ready`` rises in the following cycle at the earliest.
+#. At the sender a falling edge of ``tx_ready`` cuts every open VC and clears its open flag. A
+   tail discarded in the same cycle closes the packet, so that VC is left uncut.
+#. A credit pulse never meets a full counter or a rising edge of ``tx_ready``. The RTL asserts
+   this.
+
+With an allowance of two and a minimum ready-low time of three cycles, pending credits left from
+before a drain would all be sent while ready is low, so the model cannot show that rule 4 is
+needed. At the design's allowance it is.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+``link_ready_low_1`` and ``link_ready_low_2`` take ``rx_ready`` straight from the reset, draining
+and ``rx_active`` conditions. A receiver reset or a drain that lowers ready for fewer than three
+cycles lets a flit sent under the old allowance arrive after ready has risen again. The sender
+has loaded a fresh allowance meanwhile, so the VC holds one credit too many, and the flit can be
+the tail of a packet whose head the reset removed. Rule 1 fixes it.
+
+``link_keep_discard`` keeps the discard state across a drain. The partner's sender is reset in the
+middle of an out-of-range packet, and after the link comes back the first head on that VC is
+discarded as if it belonged to the old packet. Rule 2 fixes it.
+
+Allocation pipeline
+-------------------
+
+``alloc.m`` holds two input ports with two input VCs each and the allocator, crossbar and output
+stages, cycle by cycle from VC selection (cycle 2) to the output stage (cycle 6). Each port has a
+queue per VC with its committed and speculative state, the request register, and a record of the
+request whose outcome arrives next (VC, output and position behind the committed front). The
+allocator has the drop flags, the grant registers, ownership, the binding table, the rotation
+pointer of each output, the grant history of three cycles, the registered credit view (one bit
+per output VC) and the registered hints. The output stage has a credit counter per output VC,
+the registered report saturated at ``SAT``, and a downstream buffer that returns at most one
+credit per cycle. A grant reaches the report four cycles after it is made, as in the RTL. New
+packets of one or two flits arrive at any time, four packets per run.
+
+``alloc`` has one output with two output VCs, an allowance of six and a report saturated at five.
+The saturation is used and lies above the four grants in flight, as 7 lies above 4 in the RTL.
+Packet ages are 0 and 1. ``alloc_two`` adds a second output with one output VC, so that a port
+can hold VCs for two outputs. To stay within the time limit it uses an allowance and saturation
+of two and equal ages. Port 0 then sends only to output 0 and wins every tie, and port 1 sends
+to either output.
+
+The model checks:
+
+* No grant is made for an output VC whose counter, less the grants still on their way to the
+  output stage, is below one, and no flit reaches the output stage for a VC whose counter is
+  zero.
+* A grant is always for its VC's committed front flit, so no flit overtakes another of its VC.
+* An owned output VC is bound by exactly one input VC, and a free one by none. On every output VC
+  a head never arrives inside an open packet, and every body comes from the input VC whose head
+  opened it.
+* A body request always finds a binding for the same output.
+* The port's loss and the allocator's drop always agree.
+* No output stays idle for more than ``WAIT`` = 4 consecutive cycles while a port that received
+  no grant in that cycle holds a committed front flit for it that the allocator's tables would
+  grant (bounded wait).
+* From every state all queued flits can leave (liveness). The verifier's own deadlock check is
+  off, because a run ends in a state with nothing left to do.
+
+It leaves out the ready levels and draining (``cr_ready`` is always high) and VC classes. The
+model has one class, so a head never chooses between classes, and the RTL's class-0-first choice
+for a head that allows either class (``req_class`` = 3) is not checked. It also leaves out the
+dateline, age growth (ages are fixed per packet), the throttle of the NIC ports, SEC-DED, and the
+remaining six ports. With four packets per run a competing stream lasts at most four flits.
+
+Rules of the allocation pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. An output VC can be taken by a head, or granted to a body or tail, in cycle t only if the
+   report of cycle t-1 less the grants to it in cycles t-1 to t-4 is at least one. The compare
+   is made in cycle t-1 and registered (``free_q`` and the body view), with the grant of cycle
+   t-1 choosing between the two prepared results. The grantable test and the VC chosen by a
+   head grant both use this registered view. The RTL asserts the rule.
+#. Only a valid request that is not dropped is arbitrated. A dropped request is not a loss, so
+   only the request that directly follows a loss is dropped.
+#. The port sees the outcome of its request of cycle c in cycle c + 2. It keeps for that request
+   its VC, output and position behind the committed front, and lowers the position of the next
+   request of the same VC when a grant advances the front. A grant for a flit that is not the
+   committed front is an error.
+#. On a loss the port restores every VC to its committed state and selects again in the same
+   cycle, passing over the VCs whose front flit has the lost request's output. The record of the
+   dropped request is cleared, so its outcome is not taken as a second loss.
+#. The hints are registered from the allocator's view of the current cycle (the free VCs and the
+   body view of each binding, before the current cycle's grants). A port uses them in the next
+   cycle to select the request that is arbitrated in the cycle after.
+#. A head that is also a tail takes no ownership and writes no binding. It still moves the
+   rotation pointer past the VC it was given.
+#. An output is idle for at most four consecutive cycles while an ungranted port holds a
+   grantable front flit for it. ``alloc_two`` fails with a bound of three, while ``alloc`` holds
+   it. The RTL has no assertion of this bound.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+``alloc_two_drop_is_loss`` counts a dropped request as a loss. After its first loss a port that
+holds VCs for both outputs requests the other output in the replay. That request is dropped,
+counted as a loss, and the next one is dropped again, so the port is never arbitrated again and
+its outputs stay idle while their flits are grantable. Rule 2 fixes it.
+
+``alloc_two_no_hints`` lets every VC request whether or not its hint is set. A front flit that
+cannot be granted (a head whose output has no free VC, or a body whose bound output VC has no
+credit) keeps being selected (lower VC at equal age), loses, and after the replay is selected
+again. The port's other VC holds a grantable flit for the same output, which waits more than four
+cycles. The hints (``hint_head``, ``hint_body``) fix it.
+
+``alloc_two_no_pass_over`` replays a loss without passing over the lost output. Port 1 holds a
+head for output 0 on VC 0 and a head for output 1 on VC 1 at equal ages, while port 0 sends to
+output 0 and wins every tie. The head hint of output 0 is still set in the cycle after port 0 has
+taken its last free VC, because it is registered from the view of the cycle before. Port 1
+selects VC 0, loses, has its VC 1 request dropped, and selects VC 0 again in the replay. Output 1
+stays idle for more than four cycles while the head for it is grantable. Rule 4 fixes it. With
+``alloc`` the competing stream is too short to show this, and that configuration passes.
+
+``alloc_two_flight_3`` subtracts only the grants of cycles t-1 to t-3 from the report of cycle
+t-1, which was the window when the view used the report of the same cycle. Output VC 0 of
+output 0 is granted in cycles t-4 and t-2 with an allowance of two. The report of cycle t-1 does
+not yet show the grant of cycle t-4, so the view in cycle t is one, and the next flit for that
+VC is granted with no credit left. Rule 1 fixes it. In ``alloc`` the allowance of six is not
+exhausted by four packets, so the same change passes there.
+
+Testbench cases
+---------------
+
+* Partner's sender reset for one cycle right after the link comes up, then a two-flit packet and
+  single-flit packets on VC 0: ``rx_ready`` stays low for the minimum time, nothing is accepted
+  beyond the allowance, no body arrives without its head, and every VC returns to its allowance.
+* Receiver reset for one and for two cycles while the partner streams two-flit packets on VC 0:
+  no flit sent before ready fell is accepted after it rises, and every VC returns to its
+  allowance.
+* Out-of-range two-flit packet on VC 1, partner's sender reset before its tail, then a valid
+  single-flit packet on VC 1 after ready rises: the packet is delivered and the discard event
+  counts one.
+* Port with a head for X+ on VC 0 that loses to an older X+ stream and a head for Y+ on VC 1: the
+  Y+ head is granted and its request is never dropped twice in a row.
+* Port with a body on VC 0 whose bound output VC has no credit and a head on VC 1 for the same
+  output, which has another free VC with credit: the head is granted within four cycles and the
+  output is never idle for more than four cycles.
+* Port with VC 1 for X- blocked by an older X+ stream and VC 3 for Y- (pass-over): Y- carries the
+  VC 3 packet while X+ streams.
