@@ -1,0 +1,95 @@
+module rtr_clkrst (
+  input  logic       pll_clk,
+  input  logic       pll_lock,
+  input  logic       test_clk,
+  input  logic       test_mode,
+  input  logic       rst_core_n,
+  input  logic       rst_axi_n,
+  output logic       clk_core,
+  output logic       clk_axi,
+  output logic       axi_phase,
+  output logic [3:0] rst_row_n,
+  output logic       rst_spine_n,
+  output logic       rst_axi_sync_n,
+  output logic       pll_locked
+);
+
+  localparam int STRETCH_W = 5;
+
+  logic core_arst_n;
+  logic core_sync_n;
+  logic core_rst_n;
+  logic axi_sync_n;
+  logic [STRETCH_W-1:0] stretch;
+
+  // clock selection
+  rtr_clkmux u_clkmux (
+    .clk_func    (pll_clk),
+    .clk_test    (test_clk),
+    .select_test (test_mode),
+    .clk_out     (clk_core)
+  );
+
+  // divide by two
+  // The phase flop has no reset, so the AXI clock keeps running through every
+  // reset. Either start value is a valid phase, and the if form leaves an unknown
+  // start in simulation after one edge.
+  always_ff @(posedge clk_core) begin
+    if (axi_phase) begin
+      axi_phase <= 1'b0;
+    end else begin
+      axi_phase <= 1'b1;
+    end
+  end
+
+  rtr_clkgate u_clkgate (
+    .clk         (clk_core),
+    .enable      (axi_phase),
+    .test_enable (test_mode),
+    .clk_gated   (clk_axi)
+  );
+
+  // core reset, cleared at once when the pll loses lock
+  assign core_arst_n = rst_core_n & pll_lock;
+
+  rtr_sync_rst u_sync_rst_core (
+    .clk    (clk_core),
+    .arst_n (core_arst_n),
+    .rst_n  (core_sync_n)
+  );
+
+  assign core_rst_n = core_sync_n | test_mode;
+
+  // stretch by 16 cycles
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      stretch <= '0;
+    end else if (!stretch[STRETCH_W-1]) begin
+      stretch <= stretch + 1'b1;
+    end
+  end
+
+  // one register per partition row and one for the spine
+  always_ff @(posedge clk_core) begin
+    rst_row_n <= {4{stretch[STRETCH_W-1]}};
+    rst_spine_n <= stretch[STRETCH_W-1];
+  end
+
+  // axi reset
+  rtr_sync_rst u_sync_rst_axi (
+    .clk    (clk_axi),
+    .arst_n (rst_axi_n),
+    .rst_n  (axi_sync_n)
+  );
+
+  assign rst_axi_sync_n = axi_sync_n | test_mode;
+
+  // lock status
+  rtr_sync u_sync_lock (
+    .clk   (clk_axi),
+    .rst_n (rst_axi_sync_n),
+    .d     (pll_lock),
+    .q     (pll_locked)
+  );
+
+endmodule
