@@ -1,0 +1,108 @@
+{
+  "top": "rtr_top",
+  "files": [
+    "rtl/rtr_pkg.sv",
+    "rtl/rtr_route.sv",
+    "rtl/rtr_secded_enc.sv",
+    "rtl/rtr_secded_dec.sv",
+    "rtl/rtr_sram_2p.sv",
+    "rtl/rtr_port_rx.sv",
+    "rtl/rtr_port_buf.sv",
+    "rtl/rtr_port_vcsel.sv",
+    "rtl/rtr_port_read.sv",
+    "rtl/rtr_port_credit.sv",
+    "rtl/rtr_port_out.sv",
+    "rtl/rtr_port.sv",
+    "rtl/rtr_sync.sv",
+    "rtl/rtr_sync_rst.sv",
+    "rtl/rtr_clkgate.sv",
+    "rtl/rtr_clkmux.sv",
+    "rtl/rtr_clkrst.sv",
+    "rtl/rtr_swalloc.sv",
+    "rtl/rtr_xbar.sv",
+    "rtl/rtr_starve.sv",
+    "rtl/rtr_regs.sv",
+    "rtl/netpll.sv",
+    "rtl/rtr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "ref_clk",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rtr_tb",
+    "files": [
+      "tb/rtr_sram_inject_pkg.sv",
+      "tb/rtr_tb_pkg.sv",
+      "tb/rtr_tb_source.sv",
+      "tb/rtr_tb_sink.sv",
+      "tb/rtr_tb_axi.sv",
+      "tb/rtr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/routing.hex",
+      "tests/cases/registers.hex"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=order",
+      "+test=stream",
+      "+test=throttle",
+      "+test=passover",
+      "+test=resets",
+      "+test=ecc",
+      "+test=discard",
+      "+test=routing",
+      "+test=review"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rtr_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "netpll",
+    "rtr_port"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rtr_top/config.mk",
+    "sdc": [
+      "constraints/rtr_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design and Implementation of a hot-potato Switch in a Network on Chip (E. Nilsson, KTH, 2002), sections 4.2.1, 4.5 and 6.2"
+    ]
+  }
+}

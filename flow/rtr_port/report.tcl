@@ -1,0 +1,49 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage [file rootname $::env(PORT_STAGE_DB)]
+load_design $stage.odb [expr {[file exists $::env(RESULTS_DIR)/$stage.sdc] ? "$stage.sdc" : "3_place.sdc"}]
+estimate_parasitics -placement
+if {[info exists ::env(PORT_DEF)]} {
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+  write_def $::env(PORT_DEF)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set flops 0
+set scan 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ni {CORE_SPACER}} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[string match SDF* [$master getName]]} {
+      incr scan
+    } elseif {[string match DFF* [$master getName]]} {
+      incr flops
+    }
+  }
+}
+
+set out [open $::env(PORT_TIMING) w]
+puts $out [format "%s: cells %d (%d scan flops, %d plain flops, %.1f%% SLVT), cell area %.1f um2, macros %.1f um2, core %.1f um2, utilization %.1f%%" \
+  $stage $cells $scan $flops [expr {100.0 * $slvt / $cells}] $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+close $out
+report_worst_slack -max -digits 1 >> $::env(PORT_TIMING)
+report_tns -max -digits 1 >> $::env(PORT_TIMING)
+report_worst_slack -min -digits 1 >> $::env(PORT_TIMING)
+report_tns -min -digits 1 >> $::env(PORT_TIMING)
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 -corner slow >> $::env(PORT_TIMING)
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast >> $::env(PORT_TIMING)

@@ -1,0 +1,119 @@
+export DESIGN_NAME = rtr_top
+export DESIGN_NICKNAME = rtr_top
+export PLATFORM = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_PROJECT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# inputs
+# The partition's views come from its own flow and the PLL's from views/.
+TOP_NETLIST ?= $(TOP_PROJECT)/build/synth/top/synth.v
+PORT_VIEWS ?= $(TOP_PROJECT)/build/flow_port/views
+PORT_LEF ?= $(PORT_VIEWS)/rtr_port.lef
+PORT_LIB_SLOW ?= $(PORT_VIEWS)/rtr_port_ss.lib
+PORT_LIB_FAST ?= $(PORT_VIEWS)/rtr_port_ff.lib
+PORT_GDS ?= $(PORT_VIEWS)/rtr_port.gds
+PLL_LEF ?= $(TOP_PROJECT)/views/netpll.lef
+PLL_LIB_SLOW ?= $(TOP_PROJECT)/views/netpll_ss.lib
+PLL_LIB_FAST ?= $(TOP_PROJECT)/views/netpll_ff.lib
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_PROJECT)/constraints/rtr_top.func.sdc
+export ADDITIONAL_LEFS = $(PORT_LEF) $(PLL_LEF)
+export ADDITIONAL_LIBS = $(PORT_LIB_SLOW) $(PLL_LIB_SLOW)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PORT_LIB_SLOW) $(PLL_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_LIB_FAST) $(PLL_LIB_FAST)
+export SKIP_REPORT_METRICS = 1
+export REMOVE_ABC_BUFFERS = 1
+export TOP_AXI_GATE = u_clkrst.u_clkgate.u_icg
+export TOP_AXI_DIVIDER = u_clkrst.axi_phase$$_DFF_P_
+
+# floorplan
+# The die is the plan's 2:3 outline. Partitions stand in two columns of four rows, north to
+# south, with at most TOP_CHANNEL_MAX between rows and TOP_LINK_GAP to the die's side
+# edges, and the spine takes the rest of the width.
+export DIE_AREA = 0 0 320 480
+export CORE_AREA = 1.08 1.08 318.924 478.71
+export TOP_PORT_ROWS = u_port_xp/u_port_xn u_port_yp/u_port_yn u_port_zp/u_port_zn u_port_nic0/u_port_nic1
+export TOP_MACRO_ORIENTATIONS = u_port_xp=R0 u_port_yp=R0 u_port_zp=R0 u_port_nic0=R0 \
+  u_port_xn=MY u_port_yn=MY u_port_zn=MY u_port_nic1=MY u_pll=R0
+export TOP_CHANNEL_MAX = 10.0
+export TOP_LINK_GAP = 3.456
+export TOP_PLL_HALO = 10.0
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_keepout.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+# Crossbar bands are this tall, and all regions leave a corridor free along both edges
+# of the spine.
+export TOP_XBAR_BAND = 24.0
+export TOP_SPINE_CORRIDOR = 16.0
+export TOP_REGIONS = xbar
+# The reset synchronizers keep their asynchronous clear, and the AXI clock divider is
+# clocked at the root, apart from every other register. They stay plain flops.
+export TOP_SCAN_EXCLUDE = u_clkrst.u_sync_rst_* u_clkrst.axi_phase*
+
+# placement
+# The spine's cells fill under a tenth of its rows, and a low density spreads the allocator.
+export PLACE_DENSITY = 0.20
+# Link ports run straight into the partitions' edge registers across the link gap.
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export TOP_SCAN_FIRST_CHAIN = 16
+export TOP_SCAN_CHAINS = 2
+export TOP_SCAN_BAND = 2.16
+export TOP_SCAN_LOCKUP = DLLx1_ASAP7_75t_R
+export TOP_SCAN_NOT_LAST = *u_sync_lock.stage?0?*
+
+# clock tree
+# The trunk and its four row taps are placed by cts_pre.tcl, and the tree builder works below
+# the taps, where it balances the spine's registers against the partitions' own latency.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export TOP_SDC = $(SDC_FILE)
+export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+# Delay cells at the foot of the trunk set every row's insertion delay, and those ahead of
+# the AXI tree and the forwarded clocks bring them to the same point. The counts follow
+# the arrivals measured on the built tree.
+export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export TOP_TRUNK_DELAY_CELLS = 4
+# A partition's pin gets delay cells of this kind until it lags the spine registers' mean
+# by no more than this, both as the flow's late arrivals at the slow corner. The value
+# sets the partitions' registers on the spine's mean in the clock insertion check.
+export TOP_PORT_LATENCY = 205
+export TOP_PORT_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
+export TOP_AXI_DELAY_CELLS = 11
+export TOP_AXI_OUT_DELAY_CELLS = 15
+export TOP_NET_OUT_DELAY_CELLS = 16
+# Gated branches are moved up their tree until their latest register is this far under the cap.
+export TOP_GATE_TOLERANCE = 10
+# Leaves whose registers arrive later than this at the slow corner, late arrival with its
+# derate, skip a level of the tree. It is about 630 ps midway between early and late.
+export TOP_INSERTION_CAP = 680
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute_pre.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Design repair on the global routes buffered some 35,000 nets that run into or past the
+# partitions and overflowed, so timing is repaired after the clock tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_pre.tcl
+export ADDITIONAL_GDS = $(PORT_GDS)
+export GDS_ALLOW_EMPTY = netpll|fakeregfile_128x64

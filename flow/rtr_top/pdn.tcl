@@ -1,0 +1,64 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+
+set pll ""
+set port_names {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    netpll {set pll $inst}
+    rtr_port {lappend port_names "^[$inst getName]\$"}
+  }
+}
+set pll_name [$pll getName]
+
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDA -inst_pattern "^${pll_name}\$" -pin_pattern {^VDDA$} -power
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
+
+# M9 pairs follow the pll's own M9 supply pins: the ground straps run into its ground pins,
+# and the VDD straps stop at the keep-out where its VDDA pins take their places.
+set ground_x {}
+lassign [$pll getLocation] pll_x0 pll_y0
+foreach mpin [[[$pll findITerm VSS] getMTerm] getMPins] {
+  foreach shape [$mpin getGeometry] {
+    if {[[$shape getTechLayer] getName] eq "M9"} {
+      lappend ground_x [expr {($pll_x0 + ([$shape xMin] + [$shape xMax]) / 2.0) / $dbu}]
+    }
+  }
+}
+set ground_x [lsort -real $ground_x]
+set m9_pitch [expr {[lindex $ground_x 1] - [lindex $ground_x 0]}]
+set m9_offset [expr {fmod([lindex $ground_x 0] - $core_x, $m9_pitch)}]
+set m9_spacing [expr {$m9_pitch / 2 - 1.6}]
+puts [format "M9 pairs every %.3f um from %.3f, pll ground pins at %s" $m9_pitch $m9_offset $ground_x]
+
+# spine grid: rails, M5 and M6 as in the partitions, M7 over everything, M8 and M9 to the bumps
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5 -nets {VSS VDD}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504 -nets {VSS VDD}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0 -nets {VSS VDD}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 16.92 -nets {VSS VDD}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
+  -nets {VSS VDD}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions: their M6 straps are the supply pins, picked up by the M7 straps above
+define_pdn_grid -name partitions -macro -instances [join $port_names " "] -grid_over_boundary \
+  -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# pll: M8 straps of its own join the VDDA pins, with the core straps kept off the body and halo
+define_pdn_grid -name pll -macro -instances "^${pll_name}\$" -grid_over_boundary -voltage_domains CORE \
+  -halo {10 10 10 10}
+add_pdn_stripe -grid pll -layer M8 -width 1.6 -pitch 20.0 -offset 10.0 -nets {VDDA}
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114

@@ -1,0 +1,182 @@
+OPENROAD_EXE ?= $(error OPENROAD_EXE is not set, tools/tools.mk names the place-and-route tool)
+PICTURE_EXE ?= openroad
+
+PORT_BUILD := build/flow_port
+PORT_FLOW := flow/rtr_port
+PORT_NETLIST ?= build/synth/port/synth.v
+PORT_THREADS := 4
+PORT_ROUTE_THREADS := 8
+port_results := $(PORT_BUILD)/results/asap7/rtr_port/base
+
+# Synthesis bars flops without a scan twin, and the platform file resets DONT_USE_CELLS,
+# so the list goes on the command line.
+port_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFF*_SL
+
+port_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(PORT_FLOW)/config.mk) WORK_HOME=$(abspath $(PORT_BUILD)) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(PORT_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(PORT_NETLIST)) DONT_USE_CELLS='$(port_dont_use)' \
+  $(if $(PORT_OUTLINE),PORT_OUTLINE=$(abspath $(PORT_OUTLINE)))
+
+.PHONY: floorplan-port place-port cts-port grt-port route-port final-port views-port handoff-port \
+  picture-port final-picture-port check-floorplan-port check-floorplan-case
+
+floorplan-port: $(port_results)/2_floorplan.odb
+place-port: $(PORT_BUILD)/placed.def $(PORT_BUILD)/place_timing.rpt $(PORT_BUILD)/place_repair_timing.rpt
+cts-port: $(port_results)/4_cts.odb
+grt-port: $(port_results)/5_1_grt.odb
+route-port: $(port_results)/5_route.odb
+final-port: $(PORT_BUILD)/final.def $(PORT_BUILD)/final.gds
+picture-port: $(PORT_BUILD)/placed.png
+final-picture-port: $(PORT_BUILD)/final.png
+
+# settings by stage
+# Each stage keeps a copy of its part of config.mk, rewritten only when that part changes,
+# so that an edit restarts the flow from the stage that it concerns.
+port_part_design := -
+port_part_floorplan := floorplan
+port_part_place := placement
+port_part_cts := clock tree
+port_part_route := routing
+port_part_final := finishing
+
+$(PORT_BUILD)/settings/%.mk: $(PORT_FLOW)/config.mk FORCE
+	@mkdir -p $(@D)
+	@awk -v want='$(port_part_$*)' '/^# (floorplan|placement|clock tree|routing|finishing)$$/ { part = substr($$0, 3) } \
+	  (part == want) || (want == "-" && part == "") { print }' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# netlist and constraints
+$(port_results)/1_synth.odb: $(PORT_NETLIST) constraints/rtr_port.func.sdc $(PORT_BUILD)/settings/design.mk
+	mkdir -p $(port_results)
+	cp $(PORT_NETLIST) $(port_results)/1_2_yosys.v
+	cp constraints/rtr_port.func.sdc $(port_results)/1_2_yosys.sdc
+	$(port_orfs) do-1_synth
+
+# outline
+# Skipped when PORT_OUTLINE names a frozen outline.
+ifeq ($(PORT_OUTLINE),)
+$(PORT_BUILD)/outline.mk: $(port_results)/1_synth.odb $(PORT_FLOW)/outline.tcl $(PORT_BUILD)/settings/floorplan.mk
+	$(port_orfs) run RUN_SCRIPT=$(abspath $(PORT_FLOW)/outline.tcl) RUN_LOG_NAME_STEM=outline \
+	  PORT_OUTLINE_FILE=$(abspath $@)
+port_outline_file := $(PORT_BUILD)/outline.mk
+else
+port_outline_file := $(PORT_OUTLINE)
+endif
+
+# stages
+$(port_results)/2_floorplan.odb: $(port_results)/1_synth.odb $(port_outline_file) \
+  $(addprefix $(PORT_FLOW)/,floorplan.tcl pins.tcl macros.tcl regions.tcl pdn.tcl scan_swap.tcl) $(PORT_BUILD)/settings/floorplan.mk
+	$(port_orfs) do-floorplan
+
+$(port_results)/3_place.odb: $(port_results)/2_floorplan.odb $(PORT_FLOW)/scan_stitch.tcl $(PORT_BUILD)/settings/place.mk
+	$(port_orfs) do-place
+
+$(port_results)/4_cts.odb: $(port_results)/3_place.odb $(PORT_FLOW)/cts_pre.tcl $(PORT_FLOW)/cts_post.tcl \
+  $(PORT_BUILD)/settings/cts.mk
+	$(port_orfs) do-cts
+
+$(port_results)/5_1_grt.odb: $(port_results)/4_cts.odb $(PORT_BUILD)/settings/route.mk
+	$(port_orfs) do-5_1_grt
+
+# detailed routing on more threads
+$(port_results)/5_route.odb: $(port_results)/5_1_grt.odb
+	$(subst NUM_CORES=$(PORT_THREADS),NUM_CORES=$(PORT_ROUTE_THREADS),$(port_orfs)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(port_results)/6_final.odb: $(port_results)/5_route.odb $(PORT_BUILD)/settings/final.mk
+	$(port_orfs) do-finish
+
+# final layout for sign-off, as DEF because only the router reads its own database
+$(PORT_BUILD)/final.def: $(port_results)/6_final.odb $(PORT_FLOW)/report.tcl
+	$(port_orfs) run RUN_SCRIPT=$(abspath $(PORT_FLOW)/report.tcl) RUN_LOG_NAME_STEM=final_report \
+	  PORT_STAGE_DB=6_final.odb PORT_DEF=$(abspath $@) PORT_TIMING=$(abspath $(PORT_BUILD)/final_timing.rpt)
+
+$(port_results)/6_final.gds: $(port_results)/6_final.odb
+	$(port_orfs) do-gds
+
+$(PORT_BUILD)/final.gds: $(port_results)/6_final.gds
+	cp $< $@
+
+# views for the top
+# Each corner's timing view is written in a session of its own, with that corner alone
+# loaded, from the constraints less their driving cells.
+port_views := $(PORT_BUILD)/views
+port_view_files := $(addprefix $(port_views)/rtr_port,.lef .v .gds _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef)
+port_view_corner_ss := slow
+port_view_corner_tt := typical
+port_view_corner_ff := fast
+
+views-port: $(port_view_files)
+
+$(port_views)/rtr_port.views.sdc: constraints/rtr_port.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(port_views)/rtr_port_%.lib $(port_views)/rtr_port_%.spef &: $(port_results)/6_final.odb $(port_views)/rtr_port.views.sdc \
+  $(PORT_FLOW)/views.tcl
+	$(port_orfs) run RUN_SCRIPT=$(abspath $(PORT_FLOW)/views.tcl) RUN_LOG_NAME_STEM=views_$* \
+	  CORNERS=$(port_view_corner_$*) PORT_VIEW_TAG=$* PORT_VIEWS=$(abspath $(port_views)) \
+	  PORT_VIEW_SDC=$(abspath $(port_views)/rtr_port.views.sdc) $(if $(filter ss,$*),PORT_VIEW_ABSTRACT=1)
+
+$(port_views)/rtr_port.lef $(port_views)/rtr_port.v: $(port_views)/rtr_port_ss.lib
+
+$(port_views)/rtr_port.gds: $(PORT_BUILD)/final.gds
+	cp $< $@
+
+# hand-off copy for the top
+port_handoff := build/handoff/rtr_port
+
+handoff-port: $(port_view_files)
+	mkdir -p $(port_handoff)
+	cp $(port_view_files) $(port_handoff)/
+
+# placed layout, timing and picture
+$(PORT_BUILD)/placed.def $(PORT_BUILD)/place_timing.rpt &: $(port_results)/3_place.odb $(PORT_FLOW)/report.tcl
+	$(port_orfs) run RUN_SCRIPT=$(abspath $(PORT_FLOW)/report.tcl) RUN_LOG_NAME_STEM=place_report \
+	  PORT_STAGE_DB=3_place.odb PORT_DEF=$(abspath $(PORT_BUILD)/placed.def) \
+	  PORT_TIMING=$(abspath $(PORT_BUILD)/place_timing.rpt)
+
+# a trial of timing repair on the placed layout, which the clock tree step repeats for real
+$(port_results)/3_6_place_repair_timing.odb: $(port_results)/3_place.odb
+	$(port_orfs) do-3_6_place_repair_timing
+
+$(PORT_BUILD)/place_repair_timing.rpt: $(port_results)/3_6_place_repair_timing.odb $(PORT_FLOW)/report.tcl
+	$(port_orfs) run RUN_SCRIPT=$(abspath $(PORT_FLOW)/report.tcl) RUN_LOG_NAME_STEM=place_repair_report \
+	  PORT_STAGE_DB=3_6_place_repair_timing.odb PORT_TIMING=$(abspath $@)
+
+port_picture_lefs := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeregfile_128x64.lef)
+
+$(PORT_BUILD)/placed.png: $(PORT_BUILD)/placed.def $(PORT_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath $@) LAYOUT_LEFS="$(port_picture_lefs)" \
+	  $(PICTURE_EXE) -exit -no_init $(PORT_FLOW)/picture.tcl > $(PORT_BUILD)/placed_png.log 2>&1 \
+	  || { tail -20 $(PORT_BUILD)/placed_png.log; exit 1; }
+
+# routed layout, about 800 pixels high
+$(PORT_BUILD)/final.png: $(PORT_BUILD)/final.def $(PORT_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath $@) LAYOUT_LEFS="$(port_picture_lefs)" \
+	  LAYOUT_ROUTING=1 LAYOUT_RESOLUTION=0.15 \
+	  $(PICTURE_EXE) -exit -no_init $(PORT_FLOW)/picture.tcl > $(PORT_BUILD)/final_png.log 2>&1 \
+	  || { tail -20 $(PORT_BUILD)/final_png.log; exit 1; }
+
+# floorplan and scan targets
+check-floorplan-port: $(PORT_BUILD)/placed.def
+	python3 scripts/check_floorplan.py port $(PORT_BUILD)/placed.def
+
+# A small layout with planted faults must fail, on each of them: an empty core, an SRAM
+# turned the wrong way, a link pin on the spine edge, a plain flop and a broken chain.
+port_case_misses := "utilization 16.5%" "u_mem2.u_ram is N, planned FN" "pin rx_valid is not on the west edge" \
+  "1 plain flops" "chain from scan_in\[1\] does not reach"
+
+check-floorplan-case:
+	@mkdir -p $(PORT_BUILD)
+	! python3 scripts/check_floorplan.py port tests/cases/floorplan_bad.def \
+	  PORT_OUTLINE=tests/cases/floorplan_bad_outline.mk > $(PORT_BUILD)/floorplan_case.log
+	@for miss in $(port_case_misses); do \
+	  grep -q "MISS.*$$miss" $(PORT_BUILD)/floorplan_case.log || { echo "not reported: $$miss"; exit 1; }; \
+	done
+	@echo "floorplan case failed as planted"

@@ -1,0 +1,143 @@
+OPENROAD_EXE ?= $(error OPENROAD_EXE is not set, tools/tools.mk names the place-and-route tool)
+PICTURE_EXE ?= openroad
+
+TOP_BUILD := build/flow_top
+TOP_FLOW := flow/rtr_top
+TOP_NETLIST ?= build/synth/top/synth.v
+TOP_THREADS := 4
+TOP_ROUTE_THREADS := 8
+top_results := $(TOP_BUILD)/results/asap7/rtr_top/base
+top_config := $(TOP_FLOW)/config.mk
+
+# views of the partition and the PLL, as the flow reads them
+top_view_names := PORT_LEF PORT_LIB_SLOW PORT_LIB_FAST PLL_LEF PLL_LIB_SLOW PLL_LIB_FAST
+top_views := $(shell printf 'print: ; @echo $(foreach v,$(top_view_names),$$($(v)))\n' | \
+  make --no-print-directory -s -f $(top_config) -f - print $(foreach v,$(top_view_names),$(if $($(v)),$(v)=$($(v)))))
+
+top_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFF*_SL
+
+top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(top_config)) WORK_HOME=$(abspath $(TOP_BUILD)) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_THREADS) \
+  TOP_NETLIST=$(abspath $(TOP_NETLIST)) DONT_USE_CELLS='$(top_dont_use)' \
+  $(foreach v,$(top_view_names),$(if $($(v)),$(v)=$(abspath $($(v)))))
+
+.PHONY: floorplan-top place-top groute-top cts-top grt-top route-top final-top picture-top final-picture-top \
+  check-floorplan-top
+
+floorplan-top: $(top_results)/2_floorplan.odb
+place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/place_timing.rpt
+groute-top: $(TOP_BUILD)/congestion.rpt
+	cat $<
+cts-top: $(top_results)/4_cts.odb
+grt-top: $(TOP_BUILD)/grt_timing.rpt
+route-top: $(top_results)/5_route.odb
+final-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+picture-top: $(TOP_BUILD)/placed.png
+final-picture-top: $(TOP_BUILD)/final.png
+
+# settings by stage
+# Each stage keeps a copy of its part of config.mk, rewritten only when that part changes,
+# so that an edit restarts the flow from the stage that it concerns.
+top_part_design := -
+top_part_floorplan := floorplan
+top_part_place := placement
+top_part_cts := clock tree
+top_part_route := routing
+top_part_final := finishing
+
+$(TOP_BUILD)/settings/%.mk: $(top_config) FORCE
+	@mkdir -p $(@D)
+	@awk -v want='$(top_part_$*)' '/^# (floorplan|placement|clock tree|routing|finishing)$$/ { part = substr($$0, 3) } \
+	  (part == want) || (want == "-" && part == "") { print }' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# netlist and constraints
+# They are copied in as the flow's synthesis results, so that the flow runs no synthesis.
+$(top_results)/1_synth.odb: $(TOP_NETLIST) constraints/rtr_top.func.sdc $(top_views) $(TOP_BUILD)/settings/design.mk
+	mkdir -p $(top_results)
+	cp $(TOP_NETLIST) $(top_results)/1_2_yosys.v
+	cp constraints/rtr_top.func.sdc $(top_results)/1_2_yosys.sdc
+	$(top_orfs) do-1_synth
+
+# stages
+$(top_results)/2_floorplan.odb: $(top_results)/1_synth.odb \
+  $(addprefix $(TOP_FLOW)/,floorplan.tcl regions.tcl scan_swap.tcl pins.tcl pdn.tcl pdn_keepout.tcl) $(TOP_BUILD)/settings/floorplan.mk
+	$(top_orfs) do-floorplan
+
+$(top_results)/3_place.odb: $(top_results)/2_floorplan.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_BUILD)/settings/place.mk
+	$(top_orfs) do-place
+
+$(top_results)/4_cts.odb: $(top_results)/3_place.odb $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl \
+  $(TOP_BUILD)/settings/cts.mk
+	$(top_orfs) do-cts
+
+$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb $(TOP_FLOW)/groute_pre.tcl $(TOP_BUILD)/settings/route.mk
+	$(top_orfs) do-5_1_grt
+
+# detailed routing on more threads
+$(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
+	$(subst NUM_CORES=$(TOP_THREADS),NUM_CORES=$(TOP_ROUTE_THREADS),$(top_orfs)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(top_results)/6_final.odb: $(top_results)/5_route.odb $(TOP_FLOW)/final_pre.tcl $(TOP_BUILD)/settings/final.mk
+	$(top_orfs) do-finish
+
+# the partition's GDS merged in, the PLL and the SRAMs left as black boxes
+$(top_results)/6_final.gds: $(top_results)/6_final.odb
+	$(top_orfs) do-gds
+
+$(TOP_BUILD)/final.gds: $(top_results)/6_final.gds
+	cp $< $@
+
+# final layout for sign-off, as DEF because only the router reads its own database
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final_timing.rpt &: $(top_results)/6_final.odb $(TOP_FLOW)/report.tcl
+	$(top_orfs) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report.tcl) RUN_LOG_NAME_STEM=final_report \
+	  TOP_STAGE_DB=6_final.odb TOP_DEF=$(abspath $(TOP_BUILD)/final.def) TOP_TIMING=$(abspath $(TOP_BUILD)/final_timing.rpt) \
+	  > $(TOP_BUILD)/final_report.log 2>&1 || { tail -20 $(TOP_BUILD)/final_report.log; exit 1; }
+	grep -A1 "^setup at the slow corner" $(TOP_BUILD)/final_timing.rpt
+
+# timing and congestion after global routing
+$(TOP_BUILD)/grt_timing.rpt: $(top_results)/5_1_grt.odb $(TOP_FLOW)/report.tcl
+	$(top_orfs) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report.tcl) RUN_LOG_NAME_STEM=grt_report \
+	  TOP_STAGE_DB=5_1_grt.odb TOP_TIMING=$(abspath $@) > $(TOP_BUILD)/grt_report.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/grt_report.log; exit 1; }
+	grep -A1 "^setup at the slow corner" $@
+	grep -E "overflow|GRT-0" $(TOP_BUILD)/logs/asap7/rtr_top/base/5_1_grt.log | tail -3
+
+# placed layout and timing
+$(TOP_BUILD)/placed.def $(TOP_BUILD)/place_timing.rpt &: $(top_results)/3_place.odb $(TOP_FLOW)/report.tcl
+	$(top_orfs) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report.tcl) RUN_LOG_NAME_STEM=place_report \
+	  TOP_STAGE_DB=3_place.odb TOP_DEF=$(abspath $(TOP_BUILD)/placed.def) TOP_TIMING=$(abspath $(TOP_BUILD)/place_timing.rpt) \
+	  > $(TOP_BUILD)/place_report.log 2>&1 || { tail -20 $(TOP_BUILD)/place_report.log; exit 1; }
+	grep -A1 "^setup at the slow corner" $(TOP_BUILD)/place_timing.rpt
+
+# global route of the placed layout, for congestion only
+$(TOP_BUILD)/congestion.rpt: $(top_results)/3_place.odb $(TOP_FLOW)/groute.tcl
+	$(top_orfs) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/groute.tcl) RUN_LOG_NAME_STEM=groute_check \
+	  TOP_GROUTE_DIR=$(abspath $(TOP_BUILD)/groute) TOP_CONGESTION=$(abspath $@) \
+	  > $(TOP_BUILD)/groute.log 2>&1 || { tail -20 $(TOP_BUILD)/groute.log; exit 1; }
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath $@) \
+	  LAYOUT_LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) \
+	  $(filter %.lef,$(top_views))" \
+	  $(PICTURE_EXE) -exit -no_init $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/placed_png.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/placed_png.log; exit 1; }
+
+# routed layout, about 800 pixels high
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_PNG=$(abspath $@) \
+	  LAYOUT_LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) \
+	  $(filter %.lef,$(top_views))" LAYOUT_ROUTING=1 LAYOUT_RESOLUTION=0.6 \
+	  $(PICTURE_EXE) -exit -no_init $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/final_png.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/final_png.log; exit 1; }
+
+# floorplan targets
+check-floorplan-top: $(TOP_BUILD)/placed.def
+	python3 scripts/check_floorplan.py top $(TOP_BUILD)/placed.def \
+	  $(foreach v,PORT_LEF PLL_LEF,$(if $($(v)),$(v)=$(abspath $($(v)))))
