@@ -1,0 +1,5 @@
+include tools/tools.mk
+-include mk/*.mk
+
+.PHONY: all
+all: synth

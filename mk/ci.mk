@@ -1,0 +1,62 @@
+SIGNOFF ?= signoff
+CI_ONLY_FUNCTION ?= lock,design,bench,mutants,coverage
+CI_ONLY_LAYOUT ?= placement,macros,grid,routing,slack
+CI_SIGNOFF_CORES ?= 4
+
+.PHONY: ci docs ci-signoff-top ci-signoff-port ci-early-port ci-early-top ci-layout-port ci-layout-top
+
+ci:
+	python3 scripts/ci_steps.py
+
+docs:
+	mkdir -p build/doc
+	for page in doc/*.rst runs/*.rst; do \
+	  python3 -m docutils --halt=warning --report=2 $$page build/doc/$$(basename $$page .rst).html || exit 1; \
+	done
+
+ci-signoff-top:
+	$(SIGNOFF) run signoff/rtr_top.toml --only $(CI_ONLY_FUNCTION) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci_top
+
+ci-signoff-port:
+	$(SIGNOFF) run signoff/rtr_port.toml --only $(CI_ONLY_FUNCTION) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci_port
+
+ci-early-port: build/flow_port/placed.def
+	$(SIGNOFF) run signoff/rtr_port.toml --early build/flow_port/placed.def
+
+ci-early-top: build/flow_top/placed.def
+	$(SIGNOFF) run signoff/rtr_top.toml --early build/flow_top/placed.def
+
+ci-layout-port:
+	$(SIGNOFF) run signoff/rtr_port.toml --only $(CI_ONLY_LAYOUT) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci_layout_port
+
+ci-layout-top:
+	$(SIGNOFF) run signoff/rtr_top.toml --only $(CI_ONLY_LAYOUT) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci_layout_top
+
+top_final := build/flow_top/results/asap7/rtr_top/base
+handoff_dir := build/handoff
+
+.PHONY: handoff signoff
+
+# hand-off views of both levels and the PLL
+handoff: handoff-port final-top
+	mkdir -p $(handoff_dir)/rtr_top $(handoff_dir)/netpll
+	cp $(top_final)/6_final.gds $(handoff_dir)/rtr_top/rtr_top.gds
+	cp $(top_final)/6_final.v $(handoff_dir)/rtr_top/rtr_top.v
+	cp $(top_final)/6_final.spef $(handoff_dir)/rtr_top/rtr_top.spef
+	cp constraints/rtr_top.func.sdc constraints/rtr_top.shift.sdc $(handoff_dir)/rtr_top/
+	cp constraints/rtr_port.func.sdc constraints/rtr_port.shift.sdc doc/budgets.rst $(handoff_dir)/rtr_port/
+	cp views/netpll.lef views/netpll_ss.lib views/netpll_tt.lib views/netpll_ff.lib views/netpll_model.v $(handoff_dir)/netpll/
+	$(MAKE) flat-timing > $(handoff_dir)/rtr_top/flat_timing.txt 2>&1 || true
+	ls -R $(handoff_dir)
+
+# every level from synthesis to GDS, the whole sign-off of each, then the project's own checks
+signoff:
+	$(MAKE) synth-port
+	$(MAKE) final-port views-port
+	$(MAKE) synth-top PORT_LIB=build/flow_port/views/rtr_port_ss.lib
+	$(MAKE) final-top
+	status=0; \
+	$(SIGNOFF) run signoff/rtr_port.toml -j 8 || status=1; \
+	$(SIGNOFF) run signoff/rtr_top.toml -j 8 || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
