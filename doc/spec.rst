@@ -351,7 +351,10 @@ and a speculative state that moves on when the VC is selected. A VC is eligible 
 speculative count is non-zero, it is not passed over, and its hint from the allocator says that it
 can be granted. For a head that hint is ``hint_head[2*out + c]`` for any class c that the head may
 take, and for a body or tail it is ``hint_body[v]``. The hints keep a VC that waits for a credit
-or for a busy output VC from taking request slots from the port's other VCs. A NIC partition
+or for a busy output VC from taking request slots from the port's other VCs. The head hint is
+the same for all eight ports; the allocator holds it in four equal register copies, one for each
+row of two partitions, so that no single register has to reach both ends of the spine within the
+ports' input budget. A NIC partition
 raises no request in a cycle in which ``throttle`` is high.
 
 Among the eligible VCs the oldest packet age wins, ties to the lower VC number. The request carries

@@ -1,5 +1,10 @@
+// The head hint is held in one register copy for each row of two partitions (ports 2r and
+// 2r+1), so that each copy can stand near the row that reads it.
 module rtr_swalloc
   import rtr_pkg::*;
+#(
+  parameter int HINT_ROWS = NUM_PORTS / 2
+)
 (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -15,7 +20,7 @@ module rtr_swalloc
   output logic [NUM_PORTS-1:0]            gnt_valid,
   output logic [NUM_PORTS*3-1:0]          gnt_ovc,
   output logic [NUM_PORTS*NUM_PORTS-1:0]  xsel,
-  output logic [NUM_PORTS*2-1:0]          hint_head,
+  output logic [HINT_ROWS*NUM_PORTS*2-1:0] hint_head,
   output logic [NUM_PORTS*NUM_VC-1:0]     hint_body
 );
 
@@ -422,7 +427,7 @@ module rtr_swalloc
       gnt_ovc <= next_ovc;
       select_q <= winner;
       xsel <= select_q;
-      hint_head <= head_ok;
+      hint_head <= {HINT_ROWS{head_ok}};
       hint_body <= bind_ok;
     end
   end

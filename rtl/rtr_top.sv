@@ -219,7 +219,9 @@ module rtr_top
   logic [NUM_PORTS*AGE_W-1:0] req_age;
   logic [NUM_PORTS-1:0] gnt_valid;
   logic [NUM_PORTS*3-1:0] gnt_ovc;
-  logic [NUM_PORTS*2-1:0] hint_head;
+  // head hint, one copy for each row of two partitions
+  localparam int HINT_ROWS = NUM_PORTS / 2;
+  logic [HINT_ROWS*NUM_PORTS*2-1:0] hint_head;
   logic [NUM_PORTS*NUM_VC-1:0] hint_body;
   logic [NUM_PORTS*3*NUM_VC-1:0] cr_count;
   logic [NUM_PORTS-1:0] cr_ready;
@@ -307,7 +309,7 @@ module rtr_top
     .req_age    (req_age[0*AGE_W +: AGE_W]),
     .gnt_valid  (gnt_valid[0]),
     .gnt_ovc    (gnt_ovc[0*3 +: 3]),
-    .hint_head  (hint_head),
+    .hint_head  (hint_head[0*NUM_PORTS*2 +: NUM_PORTS*2]),
     .hint_body  (hint_body[0*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[0]),
     .xo_head    (xo_head[0]),
@@ -366,7 +368,7 @@ module rtr_top
     .req_age    (req_age[1*AGE_W +: AGE_W]),
     .gnt_valid  (gnt_valid[1]),
     .gnt_ovc    (gnt_ovc[1*3 +: 3]),
-    .hint_head  (hint_head),
+    .hint_head  (hint_head[0*NUM_PORTS*2 +: NUM_PORTS*2]),
     .hint_body  (hint_body[1*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[1]),
     .xo_head    (xo_head[1]),
@@ -425,7 +427,7 @@ module rtr_top
     .req_age    (req_age[2*AGE_W +: AGE_W]),
     .gnt_valid  (gnt_valid[2]),
     .gnt_ovc    (gnt_ovc[2*3 +: 3]),
-    .hint_head  (hint_head),
+    .hint_head  (hint_head[1*NUM_PORTS*2 +: NUM_PORTS*2]),
     .hint_body  (hint_body[2*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[2]),
     .xo_head    (xo_head[2]),
@@ -484,7 +486,7 @@ module rtr_top
     .req_age    (req_age[3*AGE_W +: AGE_W]),
     .gnt_valid  (gnt_valid[3]),
     .gnt_ovc    (gnt_ovc[3*3 +: 3]),
-    .hint_head  (hint_head),
+    .hint_head  (hint_head[1*NUM_PORTS*2 +: NUM_PORTS*2]),
     .hint_body  (hint_body[3*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[3]),
     .xo_head    (xo_head[3]),
@@ -543,7 +545,7 @@ module rtr_top
     .req_age    (req_age[4*AGE_W +: AGE_W]),
     .gnt_valid  (gnt_valid[4]),
     .gnt_ovc    (gnt_ovc[4*3 +: 3]),
-    .hint_head  (hint_head),
+    .hint_head  (hint_head[2*NUM_PORTS*2 +: NUM_PORTS*2]),
     .hint_body  (hint_body[4*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[4]),
     .xo_head    (xo_head[4]),
@@ -602,7 +604,7 @@ module rtr_top
     .req_age    (req_age[5*AGE_W +: AGE_W]),
     .gnt_valid  (gnt_valid[5]),
     .gnt_ovc    (gnt_ovc[5*3 +: 3]),
-    .hint_head  (hint_head),
+    .hint_head  (hint_head[2*NUM_PORTS*2 +: NUM_PORTS*2]),
     .hint_body  (hint_body[5*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[5]),
     .xo_head    (xo_head[5]),
@@ -661,7 +663,7 @@ module rtr_top
     .req_age    (req_age[6*AGE_W +: AGE_W]),
     .gnt_valid  (gnt_valid[6]),
     .gnt_ovc    (gnt_ovc[6*3 +: 3]),
-    .hint_head  (hint_head),
+    .hint_head  (hint_head[3*NUM_PORTS*2 +: NUM_PORTS*2]),
     .hint_body  (hint_body[6*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[6]),
     .xo_head    (xo_head[6]),
@@ -720,7 +722,7 @@ module rtr_top
     .req_age    (req_age[7*AGE_W +: AGE_W]),
     .gnt_valid  (gnt_valid[7]),
     .gnt_ovc    (gnt_ovc[7*3 +: 3]),
-    .hint_head  (hint_head),
+    .hint_head  (hint_head[3*NUM_PORTS*2 +: NUM_PORTS*2]),
     .hint_body  (hint_body[7*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[7]),
     .xo_head    (xo_head[7]),

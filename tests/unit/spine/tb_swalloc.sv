@@ -26,7 +26,7 @@ module tb_swalloc;
   logic [NUM_PORTS-1:0]           gnt_valid;
   logic [NUM_PORTS*3-1:0]         gnt_ovc;
   logic [NUM_PORTS*NUM_PORTS-1:0] xsel;
-  logic [NUM_PORTS*2-1:0]         hint_head;
+  logic [NUM_PORTS/2*NUM_PORTS*2-1:0] hint_head;
   logic [NUM_PORTS*NUM_VC-1:0]    hint_body;
 
   always #0.4 clk = ~clk;
