@@ -5,7 +5,7 @@ foreach word $argv {
     error "synth.tcl: '$word' is not a key=value word"
   }
 }
-foreach {key variable} {level SYNTH_LEVEL out SYNTH_OUT files SYNTH_FILES sdc SYNTH_SDC shift_sdc SYNTH_SHIFT_SDC port_lib SYNTH_PORT_LIB threads SYNTH_THREADS} {
+foreach {key variable} {level SYNTH_LEVEL out SYNTH_OUT files SYNTH_FILES sdc SYNTH_SDC shift_sdc SYNTH_SHIFT_SDC synth_sdc SYNTH_EXTRA_SDC port_lib SYNTH_PORT_LIB threads SYNTH_THREADS} {
   if {![info exists arg($key)] && [info exists ::env($variable)]} {
     set arg($key) $::env($variable)
   }
@@ -111,6 +111,14 @@ if {[info exists arg(sdc)] && $arg(sdc) ne "" && [file exists $arg(sdc)]} {
     create_clock -name clk_test -period 10000 [get_ports test_clk]
     set_clock_groups -physically_exclusive -group clk_core -group clk_test
   }
+}
+
+# tighter limits for synthesis alone, where the layout is known to need them
+if {[info exists arg(synth_sdc)] && $arg(synth_sdc) ne ""} {
+  if {![file exists $arg(synth_sdc)]} {
+    error "synth.tcl: synth_sdc $arg(synth_sdc) does not exist"
+  }
+  read_sdc $arg(synth_sdc)
 }
 
 file delete -force $out/hints
