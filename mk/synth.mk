@@ -26,7 +26,7 @@ ifneq ($(NUM_VC),)
 	sed -i 's|^rtl/rtr_pkg.sv$$|$(SYNTH_DIR)/$*$(synth_tag)/rtr_pkg.sv|' $(SYNTH_DIR)/$*$(synth_tag)/files.f
 endif
 	$(SYNTH) tools/synth.tcl level=$* out=$(SYNTH_DIR)/$*$(synth_tag) files=$(SYNTH_DIR)/$*$(synth_tag)/files.f \
-	  sdc=$(call synth_sdc,$*,func) shift_sdc=$(call synth_sdc,$*,shift) threads=$(SYNTH_THREADS) $(if $(filter top,$*),port_lib=$(PORT_LIB)) \
+	  sdc=$(call synth_sdc,$*,func) shift_sdc=$(call synth_sdc,$*,shift) synth_sdc=$(call synth_sdc,$*,synth) threads=$(SYNTH_THREADS) $(if $(filter top,$*),port_lib=$(PORT_LIB)) \
 	  > $(SYNTH_DIR)/$*$(synth_tag)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$*$(synth_tag)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/$*$(synth_tag)/counts.txt
 

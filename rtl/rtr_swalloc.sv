@@ -98,8 +98,7 @@ module rtr_swalloc
   logic [NUM_PORTS-1:0]         either_taken_ok;
 
   // per port
-  logic [NUM_PORTS-1:0]         grantable;
-  logic [NUM_PORTS-1:0]         eligible;
+  logic [NUM_PORTS-1:0]         body_ok;
   logic [NUM_PORTS*3-1:0]       next_ovc;
   logic [NUM_PORTS-1:0]         bind_class;
   logic [NUM_PORTS*3-1:0]       bound_ovc;
@@ -112,6 +111,7 @@ module rtr_swalloc
   // arbitration
   logic [NUM_PORTS*NUM_PORTS-1:0] beats;
   logic [NUM_PORTS*NUM_PORTS-1:0] candidate;
+  logic [NUM_PORTS*NUM_PORTS-1:0] class_one;
   logic [NUM_PORTS*NUM_PORTS-1:0] winner;
 
   // grant effects
@@ -212,27 +212,21 @@ module rtr_swalloc
     end
   end
 
-  // request masks
-  // The partner ready level comes from the far partitions, so it is taken by the requested
-  // output and applied last. A body's bound output is the requested one (checked below).
-  // A head allowed class 0 takes the output's class-0-first choice, any other head class 1.
+  // bound state and vc choice per port
+  // A body's bound output is the requested one (checked below). A head allowed class 0 takes
+  // the output's class-0-first choice, any other head class 1.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       logic [2:0] out;
       logic [5:0] slot;
-      logic [1:0] allowed;
-      logic body;
-      logic ready;
       logic [ROT_W-1:0] first;
       out = req_out[p*3 +: 3];
       slot = {3'(p), req_vc[p*3 +: 3]};
-      allowed = req_class[p*2 +: 2];
-      ready = cr_ready[out];
-      body = credit_wide[slot];
+      body_ok[p] = credit_wide[slot];
       bound_valid[p] = valid_wide[slot];
       bound_out[p*3 +: 3] = out_wide[32'(slot)*3 +: 3];
       bound_ovc[p*3 +: 3] = ovc_wide[32'(slot)*3 +: 3];
-      if (allowed[0]) begin
+      if (req_class[p*2]) begin
         bind_class[p] = either_class[out];
         first = either_pick[32'(out)*ROT_W +: ROT_W];
         new_bind_ok[p] = either_taken_ok[out];
@@ -242,14 +236,31 @@ module rtr_swalloc
         new_bind_ok[p] = pick_taken_ok[32'(out)*2 + 1];
       end
       if (req_head[p]) begin
-        grantable[p] = ((allowed[0] & head_free[32'(out)*2]) | (allowed[1] & head_free[32'(out)*2 + 1]))
-                       & ready;
         next_ovc[p*3 +: 3] = 3'(32'(bind_class[p]) * VC_CLASS + 32'(first));
       end else begin
-        grantable[p] = bound_valid[p] & (body | ~ready);
         next_ovc[p*3 +: 3] = bound_ovc[p*3 +: 3];
       end
-      eligible[p] = req_valid[p] & ~drop_q[p] & grantable[p];
+    end
+  end
+
+  // request masks, decoded by output
+  // Each output judges the requests for it against its own state, so that no state is selected
+  // by the requested output on the way to the grant. The partner ready level comes from the
+  // far partitions and is applied last.
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic [1:0] allowed;
+        logic fits;
+        allowed = req_class[p*2 +: 2];
+        if (req_head[p]) begin
+          fits = ((allowed[0] & head_free[o*2]) | (allowed[1] & head_free[o*2 + 1])) & cr_ready[o];
+        end else begin
+          fits = bound_valid[p] & (body_ok[p] | ~cr_ready[o]);
+        end
+        candidate[o*NUM_PORTS+p] = req_valid[p] & ~drop_q[p] & (req_out[p*3 +: 3] == 3'(o)) & fits;
+        class_one[o*NUM_PORTS+p] = ~allowed[0] | either_class[o];
+      end
     end
   end
 
@@ -268,20 +279,24 @@ module rtr_swalloc
 
   // one winner per output
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      logic win;
-      win = eligible[p];
-      for (int q = 0; q < NUM_PORTS; q++) begin
-        if (q != p) begin
-          win = win & (~eligible[q] | (req_out[q*3 +: 3] != req_out[p*3 +: 3]) | beats[p*NUM_PORTS+q]);
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic win;
+        win = candidate[o*NUM_PORTS+p];
+        for (int q = 0; q < NUM_PORTS; q++) begin
+          if (q != p) begin
+            win = win & (~candidate[o*NUM_PORTS+q] | beats[p*NUM_PORTS+q]);
+          end
         end
+        winner[o*NUM_PORTS+p] = win;
       end
-      granted[p] = win;
-      lost[p] = req_valid[p] & ~drop_q[p] & ~win;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      granted[p] = 1'b0;
       for (int o = 0; o < NUM_PORTS; o++) begin
-        candidate[o*NUM_PORTS+p] = eligible[p] & (req_out[p*3 +: 3] == 3'(o));
-        winner[o*NUM_PORTS+p] = win & (req_out[p*3 +: 3] == 3'(o));
+        granted[p] = granted[p] | winner[o*NUM_PORTS+p];
       end
+      lost[p] = req_valid[p] & ~drop_q[p] & ~granted[p];
     end
   end
 
@@ -296,7 +311,7 @@ module rtr_swalloc
         head_open = 1'b0;
         for (int p = 0; p < NUM_PORTS; p++) begin
           logic take;
-          take = winner[o*NUM_PORTS+p] & req_head[p] & (bind_class[p] == 1'(c));
+          take = winner[o*NUM_PORTS+p] & req_head[p] & (class_one[o*NUM_PORTS+p] == 1'(c));
           rotate_step[o*2+c] = rotate_step[o*2+c] | take;
           head_open = head_open | (take & ~req_tail[p]);
         end
