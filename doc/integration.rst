@@ -133,7 +133,8 @@ shifting does not need the PLL or the reset pins. The clock mux is an AND-OR gat
 select, so ``test_mode`` may change only while ``rst_core_n`` and ``rst_axi_n`` are both asserted.
 A change at any other time can cut a clock pulse. There are 18 chains, two per partition (chain
 2p + i is chain i of port p) and two in the spine. The reset synchronizers and the PLL are outside
-the chains. The chain lengths are given with the netlist.
+the chains. The AXI clock divider's phase flop, clocked ahead of both clock trees, is the last flop
+of chain 17. The chain lengths are given with the netlist.
 
 Hand-off views
 ==============

@@ -56,9 +56,8 @@ export MAX_ROUTING_LAYER = M7
 export TOP_XBAR_BAND = 24.0
 export TOP_SPINE_CORRIDOR = 16.0
 export TOP_REGIONS = xbar
-# The reset synchronizers keep their asynchronous clear, and the AXI clock divider is
-# clocked at the root, apart from every other register. They stay plain flops.
-export TOP_SCAN_EXCLUDE = u_clkrst.u_sync_rst_* u_clkrst.axi_phase*
+# The reset synchronizers keep their asynchronous clear, so they stay plain flops.
+export TOP_SCAN_EXCLUDE = u_clkrst.u_sync_rst_*
 
 # placement
 # The spine's cells fill under a tenth of its rows, and a low density spreads the allocator.
@@ -85,7 +84,8 @@ export TOP_SDC = $(SDC_FILE)
 export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 # Delay cells at the foot of the trunk set every row's insertion delay, and those ahead of
 # the AXI tree and the forwarded clocks bring them to the same point. The counts follow
-# the arrivals measured on the built tree.
+# the arrivals measured on the built tree; the AXI tree starts early and is trimmed to the
+# core registers' mean after it is built.
 export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_TRUNK_DELAY_CELLS = 4
 # A partition's pin gets delay cells of this kind until it lags the spine registers' mean
@@ -93,7 +93,8 @@ export TOP_TRUNK_DELAY_CELLS = 4
 # sets the partitions' registers on the spine's mean in the clock insertion check.
 export TOP_PORT_LATENCY = 205
 export TOP_PORT_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
-export TOP_AXI_DELAY_CELLS = 11
+export TOP_AXI_DELAY_CELLS = 9
+export TOP_AXI_PARTNERS = u_regs.* u_starve.*
 export TOP_AXI_OUT_DELAY_CELLS = 15
 export TOP_NET_OUT_DELAY_CELLS = 16
 # Gated branches are moved up their tree until their latest register is this far under the cap.
@@ -103,7 +104,13 @@ export TOP_GATE_TOLERANCE = 10
 export TOP_INSERTION_CAP = 680
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Routing slows the long crossbar and request wires by up to 80 ps against the estimate at
+# the tree, and repair trades any slack above its margin for area, so it aims above zero.
+export SETUP_SLACK_MARGIN = 40
+# After repair, SLVT cells go back to LVT down to this share (percent of cells), those with
+# the most slack first and none with less than this slack (ps).
+export TOP_SLVT_TARGET = 29
+export TOP_VT_RECOVER_SLACK = 40
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute_pre.tcl

@@ -170,6 +170,72 @@ puts [format "clock gates moved up their trees: %d moves for %d gates, ungated r
 # the gates' new loads make some leaves late again
 skip_late_leaves
 
+# AXI registers on the mean of the core registers that they talk to
+# The delay cells ahead of the AXI tree leave it early, and cells are added at its head until
+# its registers' mean reaches that of the core registers in the blocks that pass counters and
+# flags between the two clocks, so that those paths need no hold buffers.
+set axi_gate [$block findInst $::env(TOP_AXI_GATE)]
+set axi_head [$block findInst clk_axi_delay0_buf]
+set axi_root [$block findNet clk_axi_delay[expr {$::env(TOP_AXI_DELAY_CELLS) - 1}]]
+if {$axi_head eq "NULL" || $axi_root eq "NULL"} {
+  utl::error FLW 934 "no AXI delay chain ahead of the AXI tree"
+}
+set axi_pins [branch_registers $axi_root]
+set core_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [$inst getName] ne $::env(TOP_AXI_DIVIDER)} {
+    set pin [$inst findITerm CLK]
+    set partner 0
+    foreach pattern $::env(TOP_AXI_PARTNERS) {
+      if {[string match $pattern [$inst getName]]} {
+        set partner 1
+      }
+    }
+    if {$partner && $pin ni $axi_pins} {
+      lappend core_pins $pin
+    }
+  }
+}
+set core_mean [mean_of [lmap iterm $core_pins {pin_arrival $iterm}]]
+set axi_cells 0
+for {set stage 0} {$stage < 6} {incr stage} {
+  set before [mean_of [lmap iterm $axi_pins {pin_arrival $iterm}]]
+  if {$before >= $core_mean} {
+    break
+  }
+  set head_input [$axi_head findITerm A]
+  set trim [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)] clk_axi_trim${stage}_buf]
+  set trim_net [odb::dbNet_create $block clk_axi_trim$stage]
+  $trim_net setSigType CLOCK
+  [$trim findITerm A] connect [$head_input getNet]
+  [$trim findITerm Y] connect $trim_net
+  $head_input disconnect
+  $head_input connect $trim_net
+  lassign [$axi_head getLocation] x y
+  $trim setLocation $x [expr {$y + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  $trim setPlacementStatus PLACED
+  set axi_head $trim
+  estimate_parasitics -placement
+  set after [mean_of [lmap iterm $axi_pins {pin_arrival $iterm}]]
+  if {$after - $core_mean > $core_mean - $before} {
+    set upper [[$trim findITerm A] getNet]
+    [$trim findITerm A] disconnect
+    set inner [$trim findITerm Y]
+    set loads [lsearch -all -inline -not -exact [$trim_net getITerms] $inner]
+    odb::dbInst_destroy $trim
+    foreach load $loads {
+      $load disconnect
+      $load connect $upper
+    }
+    odb::dbNet_destroy $trim_net
+    estimate_parasitics -placement
+    break
+  }
+  incr axi_cells
+}
+puts [format "AXI trim cells: %d, AXI registers at %.1f ps, core registers at %.1f ps" $axi_cells \
+  [mean_of [lmap iterm $axi_pins {pin_arrival $iterm}]] $core_mean]
+
 # partitions behind delay cells of their own
 # The tree builder balances the spine's registers against the partitions' latest registers,
 # and the port budgets count from the mean of the spine's registers. Each partition's clock
@@ -217,8 +283,122 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock delay cells at the partitions: %d, spine registers at %.1f ps" $port_cells $spine_mean]
 
+# the AXI divider's phase, read by the register block
+# The divider is clocked at the root, some 600 ps ahead of the registers that read its
+# phase, so hold repair delays those reads. They get a buffer of their own first, so that
+# the hold buffers stay off the divider's own loop and the clock gate's enable.
+set divider [$block findInst $::env(TOP_AXI_DIVIDER)]
+set phase_net [[$divider findITerm QN] getNet]
+set gate_pin [$axi_gate findITerm ENA]
+set gate_driver [[$gate_pin getNet] getFirstOutput]
+if {[$gate_pin getNet] ne $phase_net} {
+  if {![string match INV* [[[$gate_driver getInst] getMaster] getName]] \
+    || [[[$gate_driver getInst] findITerm A] getNet] ne $phase_net} {
+    utl::error FLW 935 "the AXI clock gate's enable is not the divider's phase through one inverter"
+  }
+  set gate_inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] axi_phase_gate_inv]
+  set gate_net [odb::dbNet_create $block axi_phase_gate]
+  [$gate_inverter findITerm A] connect $phase_net
+  [$gate_inverter findITerm Y] connect $gate_net
+  $gate_pin disconnect
+  $gate_pin connect $gate_net
+  set old_net [$gate_driver getNet]
+  if {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    odb::dbInst_destroy [$gate_driver getInst]
+    odb::dbNet_destroy $old_net
+  }
+  lassign [$axi_gate getLocation] x y
+  $gate_inverter setLocation $x [expr {$y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  $gate_inverter setPlacementStatus PLACED
+}
+set gate_enable [$gate_pin getNet]
+set phase_loads {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$phase_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || $inst eq $divider || $inst eq $axi_gate} {
+    continue
+  }
+  set feeds_gate 0
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] eq $gate_enable} {
+      set feeds_gate 1
+    }
+  }
+  if {$feeds_gate} {
+    continue
+  }
+  lappend phase_loads $iterm
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+if {[llength $phase_loads]} {
+  set phase_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] axi_phase_read_buf]
+  set phase_read [odb::dbNet_create $block axi_phase_read]
+  [$phase_buffer findITerm A] connect $phase_net
+  [$phase_buffer findITerm Y] connect $phase_read
+  foreach iterm $phase_loads {
+    $iterm disconnect
+    $iterm connect $phase_read
+  }
+  set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+  $phase_buffer setLocation [expr {$sum_x / [llength $phase_loads]}] \
+    [expr {$sum_y / [llength $phase_loads] / $row_h * $row_h}]
+  $phase_buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+puts "AXI phase loads behind their own buffer: [llength $phase_loads]"
+
 # setup and hold repair, then legal placement
 repair_timing_helper
+
+# threshold flavours by slack
+# Repair takes SLVT cells freely, where the plan allows them for at most 32% of the cells.
+# SLVT cells go back to their LVT twins, those with the most slack first, until the share
+# reaches TOP_SLVT_TARGET percent, and none whose paths keep less than TOP_VT_RECOVER_SLACK.
+set logic_cells 0
+set slvt_cells {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(\w+?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> base vt]} {
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $base]} {
+    continue
+  }
+  incr logic_cells
+  if {$vt ne "SL"} {
+    continue
+  }
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+  if {$worst ne "" && $twin ne "NULL"} {
+    lappend slvt_cells [list $inst $twin $worst]
+  }
+}
+set slvt_count [llength $slvt_cells]
+set allowed [expr {int($logic_cells * $::env(TOP_SLVT_TARGET) / 100.0)}]
+set recovered 0
+foreach cell [lsort -real -decreasing -index 2 $slvt_cells] {
+  lassign $cell inst twin slack
+  if {$slvt_count - $recovered <= $allowed || $slack < $::env(TOP_VT_RECOVER_SLACK)} {
+    break
+  }
+  $inst swapMaster $twin
+  incr recovered
+}
+estimate_parasitics -placement
+puts [format "SLVT cells back to LVT: %d, SLVT %.1f%% of %d cells" $recovered \
+  [expr {100.0 * ($slvt_count - $recovered) / $logic_cells}] $logic_cells]
 detailed_placement
 check_placement -verbose
 report_clock_latency -digits 1 -include_internal_latency

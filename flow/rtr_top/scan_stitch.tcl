@@ -37,7 +37,13 @@ proc clock_domain {inst} {
 # scan flops by clock, then by location
 # The core flops come first, then the AXI flops, each as a serpentine over bands of rows
 # from the south edge, where the scan pins are. The chains share the order in equal parts,
-# so that only one chain passes from the core clock to the AXI clock.
+# so that only one chain passes from the core clock to the AXI clock. The AXI divider flop,
+# clocked at the root ahead of both trees, comes last, where it takes its bit from a later
+# clock and holds it for the scan output.
+set divider [$block findInst $::env(TOP_AXI_DIVIDER)]
+if {$divider eq "NULL"} {
+  utl::error FLW 955 "scan: no AXI divider flop $::env(TOP_AXI_DIVIDER)"
+}
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -49,7 +55,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
   set key [expr {$row % 2 ? -$x : $x}]
-  set domain [expr {[clock_domain $inst] eq "core" ? 0 : 1}]
+  set domain [expr {$inst eq $divider ? 2 : ([clock_domain $inst] eq "core" ? 0 : 1)}]
   lappend flops [list $domain $row $key [$inst getName] $inst]
 }
 set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $flops]]]]
