@@ -42,7 +42,7 @@ check_libs_fast := $(call check_libs,FF,ff)
 .PHONY: check-views-port check-views-top clock-insertion port-skew flat-timing scan-shift xprop checks \
   clock-insertion-case port-skew-case flat-timing-case scan-shift-case xprop-case checks-cases
 
-checks: clock-insertion port-skew flat-timing scan-shift xprop
+checks: clock-insertion port-skew flat-timing scan-shift xprop vt-mix-final-port vt-mix-final-top
 checks-cases: clock-insertion-case port-skew-case flat-timing-case scan-shift-case xprop-case
 
 # netlist and parasitics of one level, written again when its database or the script is newer

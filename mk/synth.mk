@@ -15,7 +15,8 @@ synth_tag := $(if $(NUM_VC),-vc$(NUM_VC))
 synth_files = $(if $(wildcard $(synth_json_$(1))),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(synth_json_$(1))),rtl/rtr_pkg.sv $(filter-out rtl/rtr_pkg.sv,$(wildcard rtl/*.sv)))
 synth_sdc = $(firstword $(wildcard constraints/$(synth_top_$(1)).$(2).sdc constraints/$(1).$(2).sdc))
 
-.PHONY: synth-port synth-top lec-port lec-top lec-final-port lec-final-top vt-mix-port vt-mix-top vt-mix-case
+.PHONY: synth-port synth-top lec-port lec-top lec-final-port lec-final-top vt-mix-port vt-mix-top vt-mix-case \
+  vt-mix-final-port vt-mix-final-top
 
 synth-port synth-top: synth-%:
 	mkdir -p $(SYNTH_DIR)/$*$(synth_tag)
@@ -50,6 +51,13 @@ lec-final-port lec-final-top: lec-final-%:
 
 vt-mix-port vt-mix-top: vt-mix-%:
 	python3 scripts/vt_mix.py $(SYNTH_DIR)/$*$(synth_tag)/synth.v
+
+# the routed layouts, with every buffer and repair cell
+vt-mix-final-port:
+	python3 scripts/vt_mix.py build/flow_port/final.def
+
+vt-mix-final-top:
+	python3 scripts/vt_mix.py build/flow_top/final.def
 
 # the over-limit case must fail
 vt-mix-case:
