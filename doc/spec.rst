@@ -681,6 +681,14 @@ M5 straps cross each SRAM, whose supply pins are M4 stripes. The top adds M8 and
 the VDD and VSS bumps, and joins the partitions' M6 pins through M7. The PLL's VDDA has separate M8
 and M9 straps from its two bumps, and the VDD straps are kept off the PLL and its halo.
 
+The bumps stand on a 40 um array with VDD and VSS alternating, and the two VDD sites over the PLL
+keep-out carry VDDA. Each bump is modelled as a 16 um square pad that joins every M9 strap of its
+net that it covers, so the drop analysis feeds each such strap at points 2 um apart over the
+pad's height. Two straps lie under most pads, because the M9 pairs repeat every 16 um. The VSS
+and VDDA pads over the PLL land on M9 straps drawn over the PLL's own supply pins. A single feed
+point per bump overstates the drop, because the thin M9 straps then bring each bump's current
+together at one place.
+
 The static IR-drop limit of 3% on VDD is shared between the levels, because their drops add: 1%
 inside a partition and 2% at the top. VDDA is held to 2%. Each SRAM is taken as 1.5 mW (48 in the
 router, 72 mW) and the PLL as 6 mW. At 0.63 V the PLL draws about 9.5 mA and 2% is 12.6 mV, so the

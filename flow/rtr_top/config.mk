@@ -33,14 +33,15 @@ export TOP_AXI_DIVIDER = u_clkrst.axi_phase$$_DFF_P_
 # floorplan
 # The die is the plan's 2:3 outline. Partitions stand in two columns of four rows, north to
 # south, with at most TOP_CHANNEL_MAX between rows and TOP_LINK_GAP to the die's side
-# edges, and the spine takes the rest of the width.
+# edges, and the spine takes the rest of the width. The link gaps have rows for the link
+# ports' buffers and the hold buffers ahead of the partitions' receive pins.
 export DIE_AREA = 0 0 320 480
 export CORE_AREA = 1.08 1.08 318.924 478.71
 export TOP_PORT_ROWS = u_port_xp/u_port_xn u_port_yp/u_port_yn u_port_zp/u_port_zn u_port_nic0/u_port_nic1
 export TOP_MACRO_ORIENTATIONS = u_port_xp=R0 u_port_yp=R0 u_port_zp=R0 u_port_nic0=R0 \
   u_port_xn=MY u_port_yn=MY u_port_zn=MY u_port_nic1=MY u_pll=R0
 export TOP_CHANNEL_MAX = 10.0
-export TOP_LINK_GAP = 3.456
+export TOP_LINK_GAP = 7.344
 export TOP_PLL_HALO = 10.0
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
@@ -62,12 +63,13 @@ export TOP_SCAN_EXCLUDE = u_clkrst.u_sync_rst_*
 # placement
 # The spine's cells fill under a tenth of its rows, and a low density spreads the allocator.
 export PLACE_DENSITY = 0.20
-# Link ports run straight into the partitions' edge registers across the link gap.
-export DONT_BUFFER_PORTS = 1
+export DONT_BUFFER_PORTS = 0
+export BUFFER_PORTS_ARGS = -inputs -outputs
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 export TOP_SCAN_FIRST_CHAIN = 16
 export TOP_SCAN_CHAINS = 2
 export TOP_SCAN_BAND = 2.16

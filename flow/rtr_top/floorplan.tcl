@@ -108,27 +108,38 @@ set spine_x2 $east_x
 puts [format "partitions %.3f x %.3f, channels %.3f, link gap %.3f, spine %.3f to %.3f (%.3f wide)" \
   $port_w $port_h $channel $link_gap $spine_x1 $spine_x2 [expr {$spine_x2 - $spine_x1}]]
 
-# rows in the spine only
-# Cells in the channels between partitions and in the link gaps lie far from their
-# logic, and nothing there needs them, since the links run straight into the partitions.
+# rows in the spine and in the link gaps
+# The channels between partitions stay free. The gap rows hold the link ports' buffers and
+# hold buffers beside the partitions' edge pins.
+set core [$block getCoreArea]
+set core_x1 [to_um [$core xMin]]
+set core_x2 [to_um [$core xMax]]
+set spans [list \
+  _west $core_x1 $west_x \
+  "" $spine_x1 $spine_x2 \
+  _east [expr {$east_x + $port_w}] $core_x2]
 set row_count 0
 foreach row_obj [$block getRows] {
   set box [$row_obj getBBox]
   set site [$row_obj getSite]
   set site_w [to_um [$site getWidth]]
   set rx1 [to_um [$box xMin]]
-  set x1 [expr {$rx1 + ceil(($spine_x1 - $rx1) / $site_w - 1e-6) * $site_w}]
-  set count [expr {int(floor(($spine_x2 - $x1) / $site_w + 1e-6))}]
   set name [$row_obj getName]
   set y1 [$box yMin]
   set orient [$row_obj getOrient]
   set direction [$row_obj getDirection]
   set spacing [$row_obj getSpacing]
   odb::dbRow_destroy $row_obj
-  odb::dbRow_create $block $name $site [to_dbu $x1] $y1 $orient $direction $count $spacing
-  incr row_count
+  foreach {suffix left right} $spans {
+    set x1 [expr {$rx1 + ceil(($left - $rx1) / $site_w - 1e-6) * $site_w}]
+    set count [expr {int(floor(($right - $x1) / $site_w + 1e-6))}]
+    if {$count > 0} {
+      odb::dbRow_create $block $name$suffix $site [to_dbu $x1] $y1 $orient $direction $count $spacing
+      incr row_count
+    }
+  }
 }
-puts "rows clipped to the spine: $row_count"
+puts "rows in the spine and the link gaps: $row_count"
 
 # pll at the south end of the spine
 # The body is aligned to 0.432 um, the common step of the sites and the M5 tracks, so that

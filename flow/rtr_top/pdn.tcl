@@ -36,15 +36,57 @@ set m9_spacing [expr {$m9_pitch / 2 - 1.6}]
 puts [format "M9 pairs every %.3f um from %.3f, pll ground pins at %s" $m9_pitch $m9_offset $ground_x]
 
 # spine grid: rails, M5 and M6 as in the partitions, M7 over everything, M8 and M9 to the bumps
+# The M5 and M7 offsets keep every strap at least 1 um off the partitions' side edges at the
+# link gap of config.mk. Nearer, the strap's vias and the M6 straps that end on it leave the
+# router no legal way out of the partitions' pins.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5 -nets {VSS VDD}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 3.264 -nets {VSS VDD}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504 -nets {VSS VDD}
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0 -nets {VSS VDD}
+set m7_width 0.544
+set m7_pitch 21.6
+set m7_offset 3.584
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset -nets {VSS VDD}
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 16.92 -nets {VSS VDD}
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
   -nets {VSS VDD}
+
+# link gaps: a pair of M7 straps in each
+# The gap rows reach the grid only through the gap's own M5 and M6 straps, so a gap that
+# the M7 pitch misses gets a pair in its middle, which the M8 straps cross.
+set core_x2 [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set gaps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rtr_port"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set x2 [expr {[$box xMax] / double($dbu)}]
+  if {$x1 - $core_x < 20.0} {
+    dict set gaps west [list $core_x $x1]
+  } elseif {$core_x2 - $x2 < 20.0} {
+    dict set gaps east [list $x2 $core_x2]
+  }
+}
+set pair [expr {3 * $m7_width}]
+dict for {side gap} $gaps {
+  lassign $gap gx1 gx2
+  set covered 0
+  for {set x [expr {$core_x + $m7_offset - $m7_width / 2}]} {$x < $gx2} {set x [expr {$x + $m7_pitch}]} {
+    if {$x >= $gx1 && $x + $pair <= $gx2} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    set offset [expr {($gx1 + $gx2 - $pair) / 2 + $m7_width / 2 - $core_x}]
+    add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $offset \
+      -number_of_straps 1 -nets {VSS VDD}
+    puts [format "M7 pair in the %s link gap at %.3f um" $side [expr {$core_x + $offset}]]
+  }
+}
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

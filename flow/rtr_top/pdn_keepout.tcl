@@ -79,6 +79,85 @@ foreach bterm [$vdd getBTerms] {
 }
 puts "VDD shapes cut back from the pll keep-out: $cut"
 
+# M5 straps in line with a pll pin on its north edge start 2 um above the keep-out
+# The pin's wire comes down the pin's opening in the keep-out, and straps that end at the
+# keep-out's edge right above the opening leave it no legal way in.
+set m5 [$tech findLayer M5]
+set pitch [$m5 getPitch]
+set lanes {}
+foreach iterm [$pll getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin_box [$iterm getBBox]
+  if {[$pin_box yMax] == [$box yMax]} {
+    lappend lanes [list [expr {[$pin_box xMin] - 2 * $pitch}] [expr {[$pin_box xMax] + 2 * $pitch}]]
+  }
+}
+set clearance [expr {round(2.0 * $dbu)}]
+set windows {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $m5 || abs([$sbox yMin] - $ky2) > $dbu / 2} {
+        continue
+      }
+      foreach lane $lanes {
+        lassign $lane lx1 lx2
+        if {[$sbox xMax] > $lx1 && [$sbox xMin] < $lx2} {
+          lappend windows [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [expr {$ky2 + $clearance}]]
+          odb::dbSBox_create $swire $m5 [$sbox xMin] [expr {$ky2 + $clearance}] [$sbox xMax] [$sbox yMax] \
+            [$sbox getWireShapeType] [$sbox getDirection]
+          odb::dbSBox_destroy $sbox
+          break
+        }
+      }
+    }
+  }
+}
+set vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      foreach window $windows {
+        lassign $window wx1 wy1 wx2 wy2
+        if {[$sbox xMin] >= $wx1 - $pitch && [$sbox xMax] <= $wx2 + $pitch
+          && [overlaps [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $window]} {
+          odb::dbSBox_destroy $sbox
+          incr vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "M5 straps above the pll's north pins cut back: [llength $windows], with $vias vias and patches"
+
+# partitions' side edges: no M5 or M7 strap within 1 um, as pdn.tcl's offsets intend
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rtr_port"} {
+    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set edge_clearance [expr {round(1.0 * $dbu)}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ni {M5 M7}} {
+        continue
+      }
+      foreach edge $edges {
+        if {[$sbox xMax] > $edge - $edge_clearance && [$sbox xMin] < $edge + $edge_clearance} {
+          utl::error FLW 924 [format "%s strap of %s at %.3f um lies within 1 um of a partition edge at %.3f um" \
+            [[$sbox getTechLayer] getName] $net_name [expr {[$sbox xMin] / double($dbu)}] [expr {$edge / double($dbu)}]]
+        }
+      }
+    }
+  }
+}
+
 # pll supply pins on M9, in die coordinates
 set m9 [$tech findLayer M9]
 set pll_pins {}
@@ -98,7 +177,8 @@ foreach iterm [$pll getITerms] {
   }
 }
 
-# ground straps that pdngen stopped at the keep-out run on into the pll's ground pins in line with them
+# ground straps that pdngen stopped at the keep-out run on over the pll's ground pins in line with them
+# They cover each pin's whole length, so that a bump pad over the pll lands on a wire of its net.
 set vss [$block findNet VSS]
 set joined 0
 foreach pin [dict get $pll_pins VSS] {
@@ -109,9 +189,9 @@ foreach pin [dict get $pll_pins VSS] {
         continue
       }
       if {[$sbox yMin] >= $py2} {
-        set rect [list $px1 [expr {$py2 - $dbu}] $px2 [$sbox yMax]]
+        set rect [list $px1 $py1 $px2 [$sbox yMax]]
       } elseif {[$sbox yMax] <= $py1} {
-        set rect [list $px1 [$sbox yMin] $px2 [expr {$py1 + $dbu}]]
+        set rect [list $px1 [$sbox yMin] $px2 $py2]
       } else {
         continue
       }
@@ -138,6 +218,12 @@ foreach pin [dict get $pll_pins VDDA] {
   set bpin [odb::dbBPin_create $vdda_term]
   odb::dbBox_create $bpin $m9 {*}$pin
   $bpin setPlacementStatus FIRM
+}
+
+# VDDA straps over the pll's VDDA pins, where the VDDA bump pads land
+set vdda_wire [odb::dbSWire_create $vdda ROUTED]
+foreach pin [dict get $pll_pins VDDA] {
+  odb::dbSBox_create $vdda_wire $m9 {*}$pin STRIPE
 }
 
 # bumps: 40 um array, VDD and VSS alternating, VDD sites over the pll keep-out carry VDDA
@@ -185,66 +271,6 @@ for {set column 0} {(0.5 + $column) * $bump_pitch < [$die xMax] / double($dbu)} 
 }
 close $feeds
 puts "bumps: $bump_count"
-
-# link gaps: no straps below M7
-# The links cross the gap between the die edge and the outer partitions on M4 and M6, and
-# the spine's rails and straps there feed no cell but lie on the links' tracks.
-set gaps {}
-set die [$block getDieArea]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rtr_port"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMin] < [$die xMax] / 2} {
-    lappend gaps [list [$die xMin] [$die yMin] [$box xMin] [$die yMax]]
-  } else {
-    lappend gaps [list [$box xMax] [$die yMin] [$die xMax] [$die yMax]]
-  }
-}
-set low_layers [lmap name {M1 M2 M3 M4 M5 M6} {$tech findLayer $name}]
-set cut 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} {
-        set via [$sbox getTechVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getBlockVia]
-        }
-        set layer [$via getBottomLayer]
-      } else {
-        set layer [$sbox getTechLayer]
-      }
-      if {$layer ni $low_layers} {
-        continue
-      }
-      set pieces [list [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
-      foreach gap $gaps {
-        set kept {}
-        foreach piece $pieces {
-          if {[overlaps {*}$piece $gap]} {
-            lappend kept {*}[outside_pieces {*}$piece $gap]
-          } else {
-            lappend kept $piece
-          }
-        }
-        set pieces $kept
-      }
-      if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
-        continue
-      }
-      if {![$sbox isVia]} {
-        foreach piece $pieces {
-          odb::dbSBox_create $swire $layer {*}$piece [$sbox getWireShapeType] [$sbox getDirection]
-        }
-      }
-      odb::dbSBox_destroy $sbox
-      incr cut
-    }
-  }
-}
-puts "supply shapes cut back from the link gaps: $cut"
 
 # every supply in one piece
 foreach net_name {VDD VSS VDDA} {

@@ -24,8 +24,6 @@ proc master_instance {master_name} {
 }
 
 # links: each top port faces its partition pin on the nearer die edge
-# The link gap has no rows, so the wires are kept from repair, whose buffers would stand
-# far off in the spine.
 set link_ports {
   lnk_xp u_port_xp  lnk_xn u_port_xn
   lnk_yp u_port_yp  lnk_yn u_port_yn
@@ -56,7 +54,6 @@ foreach bterm [$block getBTerms] {
       set x [expr {$die_w - $pin_length / 2}]
     }
     place_pin -pin_name $name -layer [$layer getName] -location [list $x $y] -pin_size [list $pin_length $width]
-    [$bterm getNet] setDoNotTouch 1
     dict set placed $name 1
     incr link_count
     break
@@ -86,15 +83,9 @@ foreach iterm [$pll getITerms] {
   }
 }
 
-# reference clock: a fixed wire from the die pin to REFCLK, kept from repair and the router
-set refclk [$pll findITerm REFCLK]
-set refnet [$refclk getNet]
-set layer [iterm_layer $refclk]
-$refnet setSpecial
-$refnet setDoNotTouch 1
-set refbox [$refclk getBBox]
-set wire [odb::dbSWire_create $refnet ROUTED]
-odb::dbSBox_create $wire $layer [$refbox xMin] 0 [$refbox xMax] [$refbox yMax] NONE
+# reference clock: the die pin below REFCLK takes a plain routed wire up the opening in the
+# keep-out, kept from repair, whose buffers could not stand in the keep-out
+[[$pll findITerm REFCLK] getNet] setDoNotTouch 1
 
 # south edge beside the pll: AXI and the pins of west partitions (scan) in the west spine channel,
 # the rest in the east one
