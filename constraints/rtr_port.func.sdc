@@ -18,6 +18,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The spine outputs drive 15 to 20 fF of wire and buffers at the top, more than the specification's 4 fF.
+set_load 20 [get_ports {req_* cr_count[*] cr_ready xo_* occ_avg[*] ev_*}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
@@ -28,7 +30,8 @@ set outside [at_mean_arrival clk_core]
 set link_inputs [get_ports {rx_valid rx_vc[*] rx_head rx_tail rx_poison rx_flit[*] rx_active tx_credit[*] tx_ready}]
 set link_outputs [get_ports {rx_credit[*] rx_ready tx_valid tx_vc[*] tx_head tx_tail tx_poison tx_flit[*] tx_active}]
 set_input_delay {*}$outside -max 400 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+# At the top these arrive up to 70 ps before this partition's mean clock arrival, so hold is repaired here.
+set_input_delay {*}$outside -min -80 $link_inputs
 set_output_delay {*}$outside -max 400 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 

@@ -17,7 +17,10 @@ below therefore add up to 775 ps:
 
 The constraints are ``constraints/rtr_port.func.sdc`` and ``constraints/rtr_port.shift.sdc``.
 Input and output delays have a minimum of 0, so the partition repairs its own hold against a
-launch at the mean arrival. The crossbar inputs are the exception, as described below.
+launch at the mean arrival. The link inputs and the crossbar inputs are the exceptions, as
+described below. The outputs toward the spine are loaded with 20 fF, the wire and buffers that
+they drive at the top, rather than the 4 fF of the specification, so that their drivers are
+sized for it.
 
 Link ports
 ==========
@@ -48,6 +51,13 @@ The router's registers are built to an insertion delay just under that of the ad
 balanced to the specification's 650 ps. The mean arrival that the budgets count from is therefore
 up to 40 ps earlier than the adapters' clock. That residue comes out of the adapter's 320 ps on
 the inputs and is gained on the outputs, and it is the adapters' to carry.
+
+The link inputs (the ``rx_*`` inputs, ``tx_credit`` and ``tx_ready``) have a minimum delay of
+-80 ps in the functional constraints. In the top's route run ``top-route-2`` they arrive up to
+70 ps (fast corner) before the partition's own mean clock arrival, because the partition's
+registers are clocked later than the mean of the spine. The partition therefore pads their hold
+behind its pins, where it has rows for the buffers, with 10 ps in hand. The padding comes out of
+the 375 ps that the inputs keep at the slow corner.
 
 Switch allocator
 ================

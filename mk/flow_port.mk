@@ -78,7 +78,7 @@ $(port_results)/4_cts.odb: $(port_results)/3_place.odb $(PORT_FLOW)/cts_pre.tcl 
   $(PORT_BUILD)/settings/cts.mk
 	$(port_orfs) do-cts
 
-$(port_results)/5_1_grt.odb: $(port_results)/4_cts.odb $(PORT_BUILD)/settings/route.mk
+$(port_results)/5_1_grt.odb: $(port_results)/4_cts.odb $(PORT_FLOW)/grt_post.tcl $(PORT_BUILD)/settings/route.mk
 	$(port_orfs) do-5_1_grt
 
 # detailed routing on more threads

@@ -44,6 +44,9 @@ export PORT_XI_FENCE_MARGIN = 1.08
 # The clock pin clears the PLL keep-out beside the NIC copies.
 export PORT_CLOCK_PIN_Y = 90.0
 export PORT_STRAP_PITCH = 5.4
+# The M5 straps stand closer than the M6 pins, so that the rails between them keep the drop
+# within 1% after the hold padding at the receive pins raised the power by about 15%.
+export PORT_M5_STRAP_PITCH = 3.6
 export PORT_M6_STRAP_WIDTH = 0.288
 export PORT_M6_STRAP_SPACING = 0.096
 export PORT_M6_STRAP_OFFSET = 0.513
@@ -75,6 +78,14 @@ export SETUP_SLACK_MARGIN = 15
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+# After the repair at global route, grt_post.tcl takes the cells of paths under
+# PORT_LATE_SLACK (slow corner, ps) to SLVT and pads ends under PORT_HOLD_SLACK (fast
+# corner) with buffers where the slow corner keeps PORT_HOLD_ROOM.
+export POST_GLOBAL_ROUTE_TCL = $(PORT_FLOW_DIR)/grt_post.tcl
+export PORT_LATE_SLACK = 10
+export PORT_HOLD_SLACK = 12
+export PORT_HOLD_ROOM = 32
+export PORT_HOLD_BUFFER = BUFx2_ASAP7_75t_SL
 
 # finishing
 export GDS_ALLOW_EMPTY = fakeregfile_128x64

@@ -10,7 +10,7 @@ set pitch $::env(PORT_STRAP_PITCH)
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PORT_M5_STRAP_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $::env(PORT_M6_STRAP_WIDTH) -spacing $::env(PORT_M6_STRAP_SPACING) \
   -pitch $pitch -offset $::env(PORT_M6_STRAP_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,7 +1,26 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [file rootname $::env(PORT_STAGE_DB)]
-load_design $stage.odb [expr {[file exists $::env(RESULTS_DIR)/$stage.sdc] ? "$stage.sdc" : "3_place.sdc"}]
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$stage.spef
+
+# routed layout by its extraction, one read for each corner
+# Placement estimates read the routed vcsel chains about 14 ps slower than the extraction.
+# The constraints are read again once the wires are in, so that the port budgets count
+# from the mean arrival of the routed tree.
+if {[file exists $spef]} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(PORT_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(PORT_SDC)
+} else {
+  load_design $stage.odb [expr {[file exists $::env(RESULTS_DIR)/$stage.sdc] ? "$stage.sdc" : "3_place.sdc"}]
+  estimate_parasitics -placement
+}
 if {[info exists ::env(PORT_DEF)]} {
   source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
   deleteRoutingObstructions
