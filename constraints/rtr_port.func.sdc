@@ -30,8 +30,7 @@ set outside [at_mean_arrival clk_core]
 set link_inputs [get_ports {rx_valid rx_vc[*] rx_head rx_tail rx_poison rx_flit[*] rx_active tx_credit[*] tx_ready}]
 set link_outputs [get_ports {rx_credit[*] rx_ready tx_valid tx_vc[*] tx_head tx_tail tx_poison tx_flit[*] tx_active}]
 set_input_delay {*}$outside -max 400 $link_inputs
-# At the top these arrive up to 70 ps before this partition's mean clock arrival, so hold is repaired here.
-set_input_delay {*}$outside -min -80 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 400 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 

@@ -17,8 +17,7 @@ below therefore add up to 775 ps:
 
 The constraints are ``constraints/rtr_port.func.sdc`` and ``constraints/rtr_port.shift.sdc``.
 Input and output delays have a minimum of 0, so the partition repairs its own hold against a
-launch at the mean arrival. The link inputs and the crossbar inputs are the exceptions, as
-described below. The outputs toward the spine are loaded with 20 fF, the wire and buffers that
+launch at the mean arrival. The crossbar inputs are the exception, as described below. The outputs toward the spine are loaded with 20 fF, the wire and buffers that
 they drive at the top, rather than the 4 fF of the specification, so that their drivers are
 sized for it.
 
@@ -52,12 +51,11 @@ balanced to the specification's 650 ps. The mean arrival that the budgets count 
 up to 40 ps earlier than the adapters' clock. That residue comes out of the adapter's 320 ps on
 the inputs and is gained on the outputs, and it is the adapters' to carry.
 
-The link inputs (the ``rx_*`` inputs, ``tx_credit`` and ``tx_ready``) have a minimum delay of
--80 ps in the functional constraints. In the top's route run ``top-route-2`` they arrive up to
-70 ps (fast corner) before the partition's own mean clock arrival, because the partition's
-registers are clocked later than the mean of the spine. The partition therefore pads their hold
-behind its pins, where it has rows for the buffers, with 10 ps in hand. The padding comes out of
-the 375 ps that the inputs keep at the slow corner.
+The link inputs keep a minimum delay of 0. Their hold at the top is repaired at the top, in the
+rows of the link gaps, against the clock arrivals of the routed top: padding inside the partition
+to -80 ps (run ``top-route-9``) held hold at the top but cost the NIC inputs 90 ps of setup at the
+slow corner, because the padding's delay there is about two and a half times its delay at the
+fast corner.
 
 Switch allocator
 ================
