@@ -97,6 +97,8 @@ export TOP_PORT_LATENCY = 205
 export TOP_PORT_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
 export TOP_AXI_DELAY_CELLS = 9
 export TOP_AXI_PARTNERS = u_regs.* u_starve.*
+# delay cells ahead of the register block's reads of the divider's phase
+export TOP_PHASE_DELAY_CELLS = 4
 export TOP_AXI_OUT_DELAY_CELLS = 15
 export TOP_NET_OUT_DELAY_CELLS = 16
 # Gated branches are moved up their tree until their latest register is this far under the cap.
@@ -105,7 +107,9 @@ export TOP_GATE_TOLERANCE = 10
 # derate, skip a level of the tree. It is about 630 ps midway between early and late.
 export TOP_INSERTION_CAP = 680
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
+# The link and NIC inputs are padded for hold here, in the gap rows, and shift mode reads
+# them about 14 ps worse than the functional mode that repair sees.
+export HOLD_SLACK_MARGIN = 35
 # Routing slows the long crossbar and request wires by up to 80 ps against the estimate at
 # the tree, and repair trades any slack above its margin for area, so it aims above zero.
 export SETUP_SLACK_MARGIN = 40

@@ -290,26 +290,38 @@ puts [format "clock delay cells at the partitions: %d, spine registers at %.1f p
 set divider [$block findInst $::env(TOP_AXI_DIVIDER)]
 set phase_net [[$divider findITerm QN] getNet]
 set gate_pin [$axi_gate findITerm ENA]
-set gate_driver [[$gate_pin getNet] getFirstOutput]
-if {[$gate_pin getNet] ne $phase_net} {
-  if {![string match INV* [[[$gate_driver getInst] getMaster] getName]] \
-    || [[[$gate_driver getInst] findITerm A] getNet] ne $phase_net} {
-    utl::error FLW 935 "the AXI clock gate's enable is not the divider's phase through one inverter"
+set net [$gate_pin getNet]
+set inversions 0
+while {$net ne $phase_net} {
+  set driver [$net getFirstOutput]
+  set kind [expr {$driver eq "NULL" ? "" : [string range [[[$driver getInst] getMaster] getName] 0 2]}]
+  if {$kind ni {INV BUF}} {
+    utl::error FLW 935 "the AXI clock gate's enable does not come from the divider through buffers and inverters"
   }
-  set gate_inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] axi_phase_gate_inv]
+  incr inversions [expr {$kind eq "INV"}]
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+if {[$gate_pin getNet] ne $phase_net} {
+  set cell [expr {$inversions % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  set gate_driver [odb::dbInst_create $block [[ord::get_db] findMaster $cell] axi_phase_gate_drv]
   set gate_net [odb::dbNet_create $block axi_phase_gate]
-  [$gate_inverter findITerm A] connect $phase_net
-  [$gate_inverter findITerm Y] connect $gate_net
+  [$gate_driver findITerm A] connect $phase_net
+  [$gate_driver findITerm Y] connect $gate_net
+  set old_net [$gate_pin getNet]
   $gate_pin disconnect
   $gate_pin connect $gate_net
-  set old_net [$gate_driver getNet]
-  if {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
-    odb::dbInst_destroy [$gate_driver getInst]
-    odb::dbNet_destroy $old_net
-  }
   lassign [$axi_gate getLocation] x y
-  $gate_inverter setLocation $x [expr {$y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
-  $gate_inverter setPlacementStatus PLACED
+  $gate_driver setLocation $x [expr {$y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  $gate_driver setPlacementStatus PLACED
+
+  # the old chain, where nothing else reads it
+  while {$old_net ne $phase_net && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    set old_inst [[$old_net getFirstOutput] getInst]
+    set upper [[$old_inst findITerm A] getNet]
+    odb::dbInst_destroy $old_inst
+    odb::dbNet_destroy $old_net
+    set old_net $upper
+  }
 }
 set gate_enable [$gate_pin getNet]
 set phase_loads {}
@@ -347,6 +359,13 @@ if {[llength $phase_loads]} {
   $phase_buffer setLocation [expr {$sum_x / [llength $phase_loads]}] \
     [expr {$sum_y / [llength $phase_loads] / $row_h * $row_h}]
   $phase_buffer setPlacementStatus PLACED
+
+  # Sign-off read these reads 27 ps worse in hold at the fast corner than repair did, so
+  # delay cells ahead of their loads give repair a head start.
+  delay_chain $phase_read $phase_loads $::env(TOP_PHASE_DELAY_CELLS) axi_phase_delay
+  for {set stage 0} {$stage < $::env(TOP_PHASE_DELAY_CELLS)} {incr stage} {
+    [$block findNet axi_phase_delay$stage] setSigType SIGNAL
+  }
   estimate_parasitics -placement
 }
 puts "AXI phase loads behind their own buffer: [llength $phase_loads]"

@@ -40,3 +40,30 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "input buffers sized up ahead of heavy pins: $sized"
+
+# port buffers
+# Repair removes buffers that it judges useless, port buffers too, and every port that
+# switches must keep one. The clock ports' buffers are left to the tree scripts.
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL" || [string match clk_* [$bterm getName]] \
+    || [$bterm getName] in {test_clk ref_clk}} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr kept
+    }
+  }
+}
+foreach name {clk_net_out clk_axi_out test_clk ref_clk} {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+}
+puts "port buffers kept from repair: $kept"
