@@ -540,10 +540,11 @@ Die and partitions
 
 The die is a 2:3 rectangle of 320 x 480 um. The west column holds X+, Y+, Z+ and NIC0 from north to
 south, and the east column X-, Y-, Z- and NIC1, each east partition mirrored about its vertical
-axis. The spine between the columns is 110 um wide. Links enter on the outer edges, the crossbar,
+axis. The spine between the columns is 97.9 um wide. Links enter on the outer edges, the crossbar,
 request, grant and report pins face the spine, and the AXI, clock and test pins are on the south
 edge. The channels between the rows are 10 um, the most that the floorplan allows, and hold no
-partition pins.
+partition pins. Between each column and the die's side edge a link gap of 7.3 um holds rows for
+the link ports' buffers and the hold buffers ahead of the partitions' receive pins.
 
 .. list-table::
    :header-rows: 1
@@ -552,14 +553,14 @@ partition pins.
    * - um
      - width
      - height
-   * - edge margins
-     - 2 x 4
+   * - edge margins, link gaps
+     - 2 x 7.3
      - 2 x 3
    * - partitions
-     - 2 x 101
-     - 4 x 111
+     - 2 x 103.7
+     - 4 x 111.2
    * - spine, channels
-     - 110
+     - 97.9
      - 3 x 10
    * - die
      - 320
@@ -571,7 +572,7 @@ the next pointers and flags of the 128 entries and the five 327 to 384-bit pipel
 other 26,000 cells average about 0.09 um\ :sup:`2`. The cells then take about 5,260
 um\ :sup:`2` and the six SRAMs 1,685 um\ :sup:`2`, so 62% utilization needs about 11,200
 um\ :sup:`2`, and 101 x 111 um (11,211 um\ :sup:`2`) gives 61.9%. These are estimates, and the
-first synthesis fixes the cell count. The trial synthesis at eight VCs (``runs/sizing.rst``) gives
+first synthesis fixes the cell count. The outline fixed at the RTL freeze is 103.68 x 111.24 um. The trial synthesis at eight VCs (``runs/sizing.rst``) gives
 26,842 cells for a partition, 6,892 of them flops, and 23,965 for the spine, before scan insertion
 and buffering.
 
@@ -591,11 +592,11 @@ Spine
 -----
 
 The spine width is set by the PLL. The PLL body with its 10 um halo is 68 x 80 um, and two
-channels of 21 um beside it give 110 um. Through these channels the spine-edge pins of the NIC
+channels of 15 um beside it give 97.9 um. Through these channels the spine-edge pins of the NIC
 partitions that stand beside the halo reach the rest of the spine. A NIC partition has 34 um of
 spine edge above the halo, which gives about 620 pin sites at one pin on every other M4 and M6
-track, so about 170 of its 792 pins stand beside the halo. A 21 um channel holds about 1,350
-vertical tracks on M3, M5 and M7 (planned).
+track, so about 170 of its 792 pins stand beside the halo. A 15 um channel holds about 960
+vertical tracks on M3, M5 and M7.
 
 Each crossbar input bus runs the height of the spine, interleaved bit by bit, so that each 8:1
 selector sits under its eight inputs at the height of its destination pair. The selectors of the
@@ -608,39 +609,39 @@ spine is set by wiring and not by cells.
    :header-rows: 1
    :widths: 50 16 16 18
 
-   * - vertical tracks across 110 um
+   * - vertical tracks across 97.9 um
      - pitch
      - tracks
-     - usable (planned)
+     - usable
    * - M3
      - 0.036 um
-     - 3,055
-     - 50%, 1,530
+     - 2,719
+     - 50%, 1,360
    * - M5
      - 0.048 um
-     - 2,290
-     - 80%, 1,830
+     - 2,040
+     - 80%, 1,630
    * - M7
      - 0.064 um
-     - 1,720
-     - 60%, 1,030
+     - 1,530
+     - 60%, 920
    * - total
      -
-     - 7,065
-     - 4,390
+     - 6,289
+     - 3,910
 
 The usable share takes off the cell pin access and local routing on M3, the straps on M5, and the
 clock trunk and the via stacks to M8 on M7. At mid-height the eight crossbar input buses cross
 with 327 wires each (2,616), and about 100 more carry configuration, occupancy, events and scan to
-and from the north rows, about 2,700 in all. That uses 62% of the usable tracks and leaves 38%.
+and from the north rows, about 2,700 in all. That uses 69% of the usable tracks and leaves 31%.
 
 PLL and south edge
 ------------------
 
 The PLL is fixed at the south end of the spine, between the NIC partitions, by its bumps and its
 reference. Its halo reaches the die edge, so ``ref_clk`` is joined to ``REFCLK`` on the PLL's south
-side by a direct wire of about 10 um with no buffer, and the 40 ps transition limit is met by the
-wire alone. The south edge carries 164 pins (112 AXI, 13 clock, reset and PLL, 39 test), which
+side by a routed wire of about 10 um through the opening in the keep-out, with no buffer, and the
+40 ps transition limit is met by the wire alone. The south edge carries 164 pins (112 AXI, 13 clock, reset and PLL, 39 test), which
 stand on M5 and M7 beside the halo.
 
 PLL keep-out

@@ -418,7 +418,7 @@ def top_floorplan(config, overrides, def_path, layout, masters):
             misses.append(f"{layer}: {uncovered:.2f} um2 of the PLL keep-out is open to routing, "
                           f"{opening:.2f} allowed for the PLL's own pins")
 
-    # reference clock: one wire from the south pin to REFCLK
+    # reference clock: one net from the south pin to REFCLK, with no buffer, routed later
     ref = layout["nets"].get("ref_clk", [])
     refclk = [shape for pin, _, shape in pll_pins if pin == "REFCLK"]
     ref_pin = layout["pins"].get("ref_clk", {})
@@ -427,8 +427,6 @@ def top_floorplan(config, overrides, def_path, layout, masters):
     elif not refclk or not ref_pin.get("placed") or abs(ref_pin["y"] - die[1]) > PIN_REACH \
             or abs(ref_pin["x"] - (x0 + (refclk[0][0] + refclk[0][2]) / 2)) > 0.01:
         misses.append("ref_clk is not on the south edge straight below REFCLK")
-    if not re.search(r"^    - ref_clk .*?\+ ROUTED", text, re.M | re.S):
-        misses.append("ref_clk has no fixed wire")
 
     # supplies: M8 and M9 for both rails, VDD off the keep-out, VDDA on the PLL and a pin
     for net in ("VDD", "VSS", "VDDA"):
