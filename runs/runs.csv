@@ -7,3 +7,20 @@ port-route-2,rtr_port,sign-off run 2,4.3,0,3.9,0,0,5595.7,35974,port_route.rst
 top-route-1,rtr_top,sign-off run 1,-123.9,-30430,-51.0,,,5733.9,,top_route.rst
 ci-trial-1,both,CI from a clean clone (38 min),-118.8 (flat),,-46.2 (flat),,2,,,top_route.rst
 ci-trial-2,both,CI from a clean clone (40 min; 23 passed, 2 listed misses),-118.8 (flat),,-46.2 (flat),,2,,,top_route.rst
+top-route-2,rtr_top,final (rebuild of top-route-1),-116.5,,-49.7,,,5940.7,56910,top_route_2.rst
+top-route-3,rtr_top,final (hint copies; allocator per output; request limit 430 ps),-57.0,-5429.9,-18.5,,,6174.5,58142,top_route_2.rst
+top-route-4,rtr_top,final (divider scanned; phase reads buffered),-25.2,-641.8,-10.0,,,6210.5,58615,top_route_2.rst
+top-route-5,rtr_top,final (AXI tree trimmed),-82.3,-27112.0,-17.1,,,5848.0,55851,top_route_2.rst
+top-route-6,rtr_top,final (repair margin 40 ps),-13.3,-41.1,-16.2,,,6333.2,58238,top_route_2.rst
+top-route-7,rtr_top,final (SLVT recovery above 120 ps),-8.6,-25.5,-16.0,,,6333.2,58238,top_route_2.rst
+top-route-8,rtr_top,final (SLVT recovery to 29%),-1.5,-1.5,-16.9,,,6333.2,58238,top_route_2.rst
+top-slack-1,rtr_top,sign-off slack on top-route-8,0.4,,-36.0,,,,,top_route_2.rst
+port-margin-0,rtr_port,sign-off slack on the rebuilt partition,4.3,,3.9,,,5658.3,38122,port_route_3.rst
+port-margin-4,rtr_port,sign-off slack (spine loads; repair after global route),8.2,,8.0,,,5920.7,40995,port_route_3.rst
+top-route-9,rtr_top,final (link-gap rows and port buffers; partition inputs padded -80 ps),-89.0,-26954.3,10.4,,,6429.7,66747,top_route_2.rst
+top-route-10,rtr_top,final (partition padding removed; hold margin 35 ps),-25.2,-1378.5,-1.8,,,7426.2,76960,top_route_2.rst
+top-slack-2,rtr_top,sign-off slack on top-route-10,-39.0,,-28.8,,,,,top_route_2.rst
+top-route-11,rtr_top,final (request limit 390 ps; port buffers kept; phase delay cells),-9.0,-30.2,7.3,,,7157.7,74767,top_route_2.rst
+top-slack-3,rtr_top,sign-off slack on top-route-11,-11.3,,-8.5,,,,,top_route_2.rst
+top-route-12,rtr_top,final (request limit 360 ps; eight phase delay cells; discarded),-17.8,-70.4,-25.0,,,7356.6,76688,top_route_2.rst
+checks-1,both,project checks on top-route-11 (flat timing),-18.0 (flat),,-24.3 (flat),,,,,top_route_2.rst
