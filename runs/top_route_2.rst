@@ -67,6 +67,12 @@ are the link and NIC inputs into the partitions, which have no rows beside them 
 and the minimum period at the partitions' clock pins is the partition's own worst internal
 path of this build (-19.5 ps in its flow report).
 
+The link-gap rows, port buffers, routed ``ref_clk``, bump pads and grid fixes were first checked
+on a layout of the earlier partition views with a hold margin of 15 ps (``top-ir-1``). There
+sign-off's electrical, parasitics, grid and routing items passed, and the static drop was 1.84%
+on VDD (12.9 mV at 145.3, 196.3 um in the spine), 1.57% on VSS and 1.23% on VDDA, where one
+feed point per bump had read 2.66% on VDD and 9.28% on VSS (a pad with no strap under it).
+
 From ``top-route-9`` on, the partition views are those of this session's partition. Padding
 the partition's receive inputs to -80 ps (``top-route-9``) cost the NIC inputs 90.8 ps of setup
 at the slow corner; the padding went back into the top's link-gap rows with a hold margin of
