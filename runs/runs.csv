@@ -25,3 +25,4 @@ top-slack-3,rtr_top,sign-off slack on top-route-11,-11.3,,-8.5,,,,,top_route_2.r
 top-route-12,rtr_top,final (request limit 360 ps; eight phase delay cells; discarded),-17.8,-70.4,-25.0,,,7356.6,76688,top_route_2.rst
 checks-1,both,project checks on top-route-11 (flat timing),-18.0 (flat),,-24.3 (flat),,,,,top_route_2.rst
 top-ir-1,rtr_top,"sign-off electrical, parasitics, ir, grid, routing on the first layout with link-gap rows and bump pads (earlier partition views; hold margin 15 ps): VDD 1.84%, VSS 1.57%, VDDA 1.23%",,,,,0,,,top_route_2.rst
+top-ir-2,rtr_top,"sign-off ir on top-route-11: VDD 1.78%, VSS 1.60%, VDDA 1.23%",,,,,,,,top_route_2.rst

@@ -93,3 +93,10 @@ The project's checks on ``top-route-11`` and the routed partition (``checks-1``)
     PASS scan-shift: every chain of both levels
 
 The minimum of 48.2 ps is the divider flop at the root, which the clock gate samples.
+
+Sign-off's IR check on ``top-route-11`` (``top-ir-2``)::
+
+    PASS  ir           3 of 3 items passed, 2254 s
+        drop/VDD: 1.7786 % (at most 2), 12.4 mV at rebuffer15736 (153.576, 196.29)
+        drop/VDDA: 1.2284 % (at most 2), 8.6 mV at u_pll (156.08, 40)
+        drop/VSS: 1.597 % (at most 2), 11.2 mV at rebuffer14717 (170.478, 196.02)
