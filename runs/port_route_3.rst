@@ -41,3 +41,15 @@ to 0, and the top pads these inputs in the rows of its link gaps instead, at a h
 
 The M5 straps were brought from a 5.4 um to a 3.6 um pitch, because the drop of
 ``port-route-2`` (0.996% against 1%) left no room for the power that the repair adds.
+
+The whole sign-off of the partition with these settings and the 3.6 um M5 pitch (run
+``port-route-4``, recorded with ``--record``)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS rtr_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +9.6 ps and hold +10.4 ps, 67.5 mW, and a static drop of 0.56% on VDD and 0.55% on VSS
+against the partition's 1%. An earlier whole run of the same layout passed the same 27 checks
+and failed only the record item, because the pending list still named it.

@@ -26,3 +26,4 @@ top-route-12,rtr_top,final (request limit 360 ps; eight phase delay cells; disca
 checks-1,both,project checks on top-route-11 (flat timing),-18.0 (flat),,-24.3 (flat),,,,,top_route_2.rst
 top-ir-1,rtr_top,"sign-off electrical, parasitics, ir, grid, routing on the first layout with link-gap rows and bump pads (earlier partition views; hold margin 15 ps): VDD 1.84%, VSS 1.57%, VDDA 1.23%",,,,,0,,,top_route_2.rst
 top-ir-2,rtr_top,"sign-off ir on top-route-11: VDD 1.78%, VSS 1.60%, VDDA 1.23%",,,,,,,,top_route_2.rst
+port-route-4,rtr_port,sign-off run 3 (whole; SIGNOFF PASS; recorded),9.6,,10.4,0,0,5618.6,,port_route_3.rst
