@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] eco_load.tcl]
 
 set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
+set ::hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_margin $::hold_margin
 
 proc show_figures {label rows} {
   puts "$label (ps)"
@@ -14,7 +15,21 @@ proc show_figures {label rows} {
 }
 
 # cells that the flow may not use
+# The registers named in ECO_FLOP_CELLS are barred from synthesis and repair, since the scan
+# insertion places them, but the ECO may give a register a stronger or SLVT twin of its own kind.
+proc flop_cell {name} {
+  foreach pattern $::env(ECO_FLOP_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc barred {name} {
+  if {[flop_cell $name]} {
+    return 0
+  }
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} {
       return 1
@@ -33,14 +48,14 @@ puts [format "SLVT %d of %d logic cells (%.2f%%), at most %d under %s%%" $slvt_c
 # path list
 # Each listed end is aimed at its margin, and further where this timing reads it better than the
 # list does, so that it clears the margin in the list's view too.
-set listed {setup {} hold {}}
+set listed {setup {} hold {} slew {}}
 set file [open $::env(ECO_PATHS)]
 foreach line [split [read $file] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
   lassign [split $line \t] kind name slack views
-  if {$kind ni {setup hold} || ![string is double -strict $slack]} {
+  if {$kind ni {setup hold slew} || ![string is double -strict $slack]} {
     error "path list line not understood: $line"
   }
   if {[llength [object_of $name]] != 1} {
@@ -49,6 +64,12 @@ foreach line [split [read $file] \n] {
   dict set listed $kind $name $slack
 }
 close $file
+
+# transition at each listed pin as this timing reads the layout before any change
+set slew_before {}
+dict for {name slack} [dict get $listed slew] {
+  dict set slew_before $name [get_property [object_of $name] slew_max]
+}
 
 set sides [list setup [list max $late_scenes $setup_margin] hold [list min $early_scenes $hold_margin]]
 set targets {setup {} hold {}}
@@ -100,8 +121,9 @@ foreach inst [$block getInsts] {
 
 # setup: Vt swaps and sizes along the late paths
 # Each round takes, for every end still under its aim, the one change on its worst path that
-# gains it most: the SLVT twin of a cell, or a stronger cell of the same kind. A change that
-# costs other ends setup, or any end hold, is not taken.
+# gains it most: the SLVT twin of a cell, or a stronger cell of the same kind, the launching and
+# the capturing register included where ECO_FLOP_CELLS names them. A change that costs other ends
+# setup, or any end hold, is not taken.
 proc drive_of {text} {
   regsub f$ $text {} text
   if {[string index $text 0] eq "p"} {
@@ -136,14 +158,15 @@ proc choices {inst} {
 proc changeable {path} {
   set block [ord::get_db_block]
   set names {}
-  foreach point [lrange [get_property $path points] 1 end] {
+  foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[$pin is_top_level_port]} {
       continue
     }
     set inst [$block findInst [get_full_name [$pin instance]]]
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG|ASYNC)} [$master getName]]
+    if {[$master isBlock] || ([regexp {^(SDF|DFF|DLL|DHL|ICG|ASYNC)} [$master getName]]
+                              && ![flop_cell [$master getName]])
         || [$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
       continue
     }
@@ -156,6 +179,30 @@ proc changeable {path} {
 
 proc swap_to {name master} {
   replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+
+# worst hold slack of the paths through a cell's outputs, or "" where none is timed
+proc cell_hold {name scenes} {
+  set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction==output"]
+  if {![llength $outputs]} {
+    return ""
+  }
+  set path [lindex [find_timing_paths -path_delay min -scenes $scenes -through $outputs -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  return [get_property $path slack]
+}
+
+# A change may not take hold slack through the changed cell under the hold margin, where it was
+# over it, nor lower it where it was under: total negative slack does not see a positive slack
+# that shrinks, and this timing reads hold up to 2 ps away from sign-off.
+proc hold_kept {before after} {
+  if {$before eq "" || $after eq ""} {
+    return 1
+  }
+  return [expr {$after >= min($before, $::hold_margin)}]
 }
 
 proc tns {delay scenes} {
@@ -193,6 +240,7 @@ for {set round 0} {$round < $::env(ECO_SETUP_ROUNDS)} {incr round} {
     set best_gain 0.05
     foreach cell [changeable $path] {
       set master [[[$block findInst $cell] getMaster] getName]
+      set hold_before [cell_hold $cell $early_scenes]
       foreach choice [choices [$block findInst $cell]] {
         set to_slvt [expr {[string match *_SL $choice] && ![string match *_SL $master]}]
         if {$to_slvt && $slvt_cells >= $slvt_allowed} {
@@ -203,8 +251,9 @@ for {set round 0} {$round < $::env(ECO_SETUP_ROUNDS)} {incr round} {
         set own_gain [expr {min($slack + $gain, 0.0) - min($slack, 0.0)}]
         set late_loss [expr {$own_gain - ([tns max $late_scenes] - $late_tns)}]
         set early_loss [expr {$early_tns - [tns min $early_scenes]}]
+        set held [expr {$gain > $best_gain ? [hold_kept $hold_before [cell_hold $cell $early_scenes]] : 0}]
         swap_to $cell $master
-        if {$gain > $best_gain && $late_loss < 0.05 && $early_loss < 0.05} {
+        if {$gain > $best_gain && $late_loss < 0.05 && $early_loss < 0.05 && $held} {
           set best [list $cell $master $choice $to_slvt]
           set best_gain $gain
         }
@@ -230,6 +279,71 @@ dict for {name aim} [dict get $targets setup] {
   if {$slack < $aim} {
     puts [format "setup: %s stays at %.2f ps (aim %.2f), no change gains" $name $slack $aim]
   }
+}
+
+# transition: the drivers of the nets that the list names
+# A listed pin's net gets the first twin of its driver, weakest first and SLVT last, that brings
+# this timing's transition at the pin under its aim: what this timing read before the ECO, less
+# the list's excess over the limit and ECO_SLEW_ROOM ps more. A twin that costs setup or hold, as above,
+# is not taken; where none reaches the aim, the one with the lowest transition is.
+proc drive_key {name} {
+  regexp {x(p?\d+(?:p\d+)?f?)_ASAP7_75t_(L|R|SL)$} $name -> drive vt
+  return [list [drive_of $drive] [expr {$vt eq "SL"}]]
+}
+
+set slew_moves 0
+dict for {name slack} [dict get $listed slew] {
+  set pin [object_of $name]
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    error "$name is listed for transition, but its net has [llength $drivers] drivers"
+  }
+  set cell [get_full_name [get_cells -of_objects $drivers]]
+  set inst [$block findInst $cell]
+  set master [[$inst getMaster] getName]
+  set own [get_property $pin slew_max]
+  set aim [expr {[dict get $slew_before $name] + $slack - $::env(ECO_SLEW_ROOM)}]
+  if {$own <= $aim} {
+    continue
+  }
+  set late_tns [tns max $late_scenes]
+  set early_tns [tns min $early_scenes]
+  set hold_before [cell_hold $cell $early_scenes]
+  set ranked {}
+  foreach choice [choices $inst] {
+    lappend ranked [list $choice {*}[drive_key $choice]]
+  }
+  set best {}
+  set best_slew $own
+  foreach entry [lsort -integer -index 2 [lsort -real -index 1 $ranked]] {
+    set choice [lindex $entry 0]
+    set to_slvt [expr {[string match *_SL $choice] && ![string match *_SL $master]}]
+    if {$to_slvt && $slvt_cells >= $slvt_allowed} {
+      continue
+    }
+    swap_to $cell $choice
+    set late_loss [expr {$late_tns - [tns max $late_scenes]}]
+    set early_loss [expr {$early_tns - [tns min $early_scenes]}]
+    set slew [get_property $pin slew_max]
+    set held [hold_kept $hold_before [cell_hold $cell $early_scenes]]
+    swap_to $cell $master
+    if {$late_loss < 0.05 && $early_loss < 0.05 && $held && $slew < $best_slew} {
+      set best [list $choice $to_slvt]
+      set best_slew $slew
+      if {$slew <= $aim} {
+        break
+      }
+    }
+  }
+  if {![llength $best]} {
+    puts [format "slew: %s stays at %.2f ps (aim %.2f), no change of %s gains" $name $own $aim $cell]
+    continue
+  }
+  lassign $best choice to_slvt
+  swap_to $cell $choice
+  incr slvt_cells $to_slvt
+  incr slew_moves
+  puts [format "slew: %s %s -> %s, %s %.2f -> %.2f ps (aim %.2f)" $cell $master $choice $name $own $best_slew $aim]
 }
 
 # hold: buffers ahead of the early ends
@@ -299,8 +413,8 @@ if {$::env(ECO_SLEW_MARGIN) ne ""} {
 show_figures "after the changes, before routing (changed nets keep their old parasitics)" [figures]
 lassign [vt_count] logic_cells slvt_cells
 set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
-puts [format "ECO: %d setup changes, %d hold buffers; SLVT %d of %d logic cells (%.2f%%, limit %s%%)" \
-  $setup_moves [dict size $hold_buffers] $slvt_cells $logic_cells $slvt_share $::env(ECO_SLVT_LIMIT)]
+puts [format "ECO: %d setup changes, %d transition changes, %d hold buffers; SLVT %d of %d logic cells (%.2f%%, limit %s%%)" \
+  $setup_moves $slew_moves [dict size $hold_buffers] $slvt_cells $logic_cells $slvt_share $::env(ECO_SLVT_LIMIT)]
 if {$slvt_share >= $::env(ECO_SLVT_LIMIT)} {
   error "SLVT share $slvt_share% reaches the limit of $::env(ECO_SLVT_LIMIT)%"
 }

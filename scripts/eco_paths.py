@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""List the endpoints that miss a slack margin, from timing reports in OpenSTA's report_checks formats."""
+"""List the endpoints that miss a slack margin, and the pins over their transition limit, from timing reports in OpenSTA's report formats."""
 
 import argparse
 import fnmatch
@@ -8,7 +8,11 @@ import re
 import os
 import sys
 
-REPORT_NAMES = ("setup.rpt", "hold.rpt")
+REPORT_NAMES = ("setup.rpt", "hold.rpt", "max_slew.rpt")
+SLEW_NAME = "max_slew.rpt"
+SLEW_TITLE = re.compile(r"^max slew\s*$")
+SLEW_HEAD = re.compile(r"^Pin\s+Limit\s+Slew\s+Slack\s*$")
+SLEW_ROW = re.compile(r"^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)\s*$")
 FLAT_TITLE = re.compile(r"^flat timing, (\w+) (\w+) corner and mode, (ps|ns)$")
 PIN_LINE = re.compile(r"^[\s\d.\-]*[\^v]\s+(\S+)\s+\(([^)]*)\)\s*$")
 ARRIVAL = re.compile(r"^\s*-?[\d.]+\s+data arrival time\s*$")
@@ -30,7 +34,7 @@ def report_files(names):
         if path.is_dir():
             found = sorted(p for p in path.rglob("*.rpt") if p.name in REPORT_NAMES)
             if not found:
-                raise ReportError(f"{path}: no setup.rpt or hold.rpt below it")
+                raise ReportError(f"{path}: no setup.rpt, hold.rpt or max_slew.rpt below it")
             files.extend(found)
         elif path.is_file():
             files.append(path)
@@ -50,8 +54,27 @@ def view_of(path, lines):
     raise ReportError(f"{path}: neither a sign-off timing report (MODE/CORNER/setup.rpt) nor a flat timing report")
 
 
+def parse_slew(path, lines):
+    """Transition rows of sign-off's max_slew.rpt: every line is a title, a header, a rule or a row."""
+    mode, corner = path.parts[-3], path.parts[-2]
+    paths = []
+    for number, line in enumerate(lines):
+        text = line.strip()
+        if not text or SLEW_TITLE.match(text) or SLEW_HEAD.match(text) or set(text) == {"-"}:
+            continue
+        row = SLEW_ROW.match(text)
+        if not row:
+            raise ReportError(f"{path}:{number + 1}: transition line not understood: {text}")
+        paths.append(("slew", row.group(1), float(row.group(4)) * SCALE["ns"], row.group(5)))
+    return mode, corner, paths
+
+
 def parse(path):
     lines = path.read_text().splitlines()
+    if path.name == SLEW_NAME:
+        if len(path.parts) < 3:
+            raise ReportError(f"{path}: not in sign-off's MODE/CORNER folders")
+        return parse_slew(path, lines)
     if not any(line.strip() for line in lines):
         raise ReportError(f"{path}: empty report")
     mode, corner, unit = view_of(path, lines)
@@ -125,7 +148,8 @@ def parse(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("reports", nargs="*", help="report files, or folders holding MODE/CORNER/{setup,hold}.rpt")
+    parser.add_argument("reports", nargs="*",
+                        help="report files, or folders holding MODE/CORNER/{setup,hold,max_slew}.rpt")
     parser.add_argument("--margin", type=float, default=0.0, help="list ends with less slack than this, in ps")
     parser.add_argument("--within", metavar="INSTANCE",
                         help="keep only pins inside this hardened instance (a glob), named as inside it")
@@ -170,8 +194,9 @@ def main():
         out.write(f"# kind, pin, worst slack (ps), views; ends under {options.margin:g} ps\n")
         for (kind, pin), (slack, views) in rows:
             out.write(f"{kind}\t{pin}\t{slack:.2f}\t{','.join(sorted(set(views)))}\n")
-    counts = {kind: sum(1 for (k, _) in ends if k == kind) for kind in ("setup", "hold")}
-    print(f"eco_paths: {counts['setup']} setup and {counts['hold']} hold ends listed in {options.out}")
+    counts = {kind: sum(1 for (k, _) in ends if k == kind) for kind in ("setup", "hold", "slew")}
+    print(f"eco_paths: {counts['setup']} setup and {counts['hold']} hold ends, {counts['slew']} transition pins"
+          f" listed in {options.out}")
     return 0
 
 

@@ -106,4 +106,10 @@ export ECO_SLVT_LIMIT = 32
 # Transition and load limits are repaired with this margin in percent; empty leaves them. At
 # the top, repair_design went beyond the few nets over their limit and buffered 9,587 nets, which
 # the incremental routing could not route clean, so the setting stays empty there.
+# Registers that the ECO may give a stronger or SLVT twin of their own kind, though the flow
+# bars them from synthesis and repair (the scan insertion places them).
+export ECO_FLOP_CELLS = SDFH*
+# A pin that the path list names for its transition is aimed this many ps under the limit beyond
+# the list's excess, since sign-off's extraction reads transitions above this timing's.
+export ECO_SLEW_ROOM = 16
 export ECO_SLEW_MARGIN =
