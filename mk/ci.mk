@@ -35,13 +35,22 @@ ci-layout-top:
 .PHONY: signoff
 
 # every level from synthesis to GDS, the whole sign-off of each, then the project's own checks
+# The partition's whole run goes alongside the top's synthesis and layout, and the top's run
+# starts once it has ended: each level's gate-level compiles take 17 to 22 GB, so the two runs
+# are not run together, and four jobs each keep a run inside the machine's memory.
+# SIGNOFF_FLAGS=--record enters both verdicts in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_PORT_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 4
+
 signoff:
 	$(MAKE) synth-port
 	$(MAKE) final-port views-port
-	$(MAKE) synth-top PORT_LIB=build/flow_port/views/rtr_port_ss.lib
-	$(MAKE) final-top
 	status=0; \
-	$(SIGNOFF) run signoff/rtr_port.toml -j 8 || status=1; \
-	$(SIGNOFF) run signoff/rtr_top.toml -j 8 || status=1; \
+	$(SIGNOFF) run signoff/rtr_port.toml -j $(SIGNOFF_PORT_CORES) $(SIGNOFF_FLAGS) > build/signoff_rtr_port.log 2>&1 & port=$$!; \
+	{ $(MAKE) synth-top PORT_LIB=build/flow_port/views/rtr_port_ss.lib && $(MAKE) final-top; } || status=1; \
+	wait $$port || status=1; \
+	tail -5 build/signoff_rtr_port.log; \
+	if [ $$status = 0 ]; then $(SIGNOFF) run signoff/rtr_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) || status=1; fi; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
