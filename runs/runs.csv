@@ -56,3 +56,7 @@ risk-flat-1,both,flat timing of the spine crossing and the latency stages on top
 risk-wires-1,rtr_top,routed wires crossing the spine on top-eco-1,,,,,,,,risk_spine_crossing.rst
 checks-3,both,port-register skew with the ports' timed paths on top-eco-1 and port-route-5: 73.1 ps at SS and 35.0 ps at FF over 2879 port registers,,,,,,,,top_closure.rst
 top-signoff-1,rtr_top,whole sign-off at -j 4 on top-eco-1 (stopped unfinished after 110 minutes; 10 checks passed),,,,,,,,top_closure.rst
+top-route-23,rtr_top,"final from a clean clone of commit 40ebb9e (31,038 synthesized cells; not the layout of top-route-21)",-26.6,-454.3,,,,,,top_closure.rst
+top-slack-7,rtr_top,sign-off slack and electrical on top-route-23,-75.6,,-32.4,,,,,top_closure.rst
+top-eco-3,rtr_top,"ECO of top-route-23 with the path list of top-slack-7 (306 hold buffers; routing clean)",,,,,0,,,top_closure.rst
+top-slack-8,rtr_top,sign-off slack and electrical on top-eco-3 (electrical passes),-26.7,,-13.4 (output hold in shift),,,,,top_closure.rst

@@ -198,3 +198,54 @@ top stands in ``runs/signoff.csv``, and ``signoff/pending`` says so. Sign-off's 
 electrical checks of the same layout (``top-slack-5``) give its timing, and the IR drop of the
 top was last measured on an earlier layout (``top-ir-2``). A whole run of the top wants the
 machine to itself at ``-j 4``, for about three hours or more.
+
+Clean-clone rebuild and its ECO
+-------------------------------
+
+The build that held ``top-route-21`` and ``top-eco-2`` was lost with its machine, and a clean clone
+of commit ``40ebb9e`` built every level again (``top-route-23``). The partition came out as in
+``port-route-5`` (26,527 cells), but the top did not: it synthesized to 31,038 cells and its
+routed layout reads -26.6 ps (-454.3 ps in all) in the flow's report, against -39.0 ps for
+``top-route-21``, and the path list of ``top-slack-4`` named a net (``_44934_/A``) that the new
+netlist lacks, so the ECO stopped at once, as it should. The likely cause is the rule that does
+not start the top's synthesis again when the partition's views are newer: the lost build's top
+netlist was probably synthesized from an earlier partition view. It was not proven, since the lost
+build cannot be compared. ``top-eco-2`` and the figures of ``top-slack-6`` and ``checks-4`` therefore
+describe a layout that the committed files no longer make.
+
+Sign-off's slack and electrical checks of ``top-route-23`` (``top-slack-7``, ``-j 8``, 4 minutes)
+and of its ECO (``top-eco-3``, with the path list regenerated from ``top-slack-7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-slack-7 (top-route-23)
+     - top-slack-8 (top-eco-3)
+   * - setup, SS func (ps)
+     - -75.6 (divider's scan input)
+     - -26.7 (same end), 1 endpoint
+   * - hold, FF func and shift (ps)
+     - -32.4 (``u_regs.starve_hi`` into ``u_starve``), 46 and 147 endpoints
+     - met
+   * - output hold, FF shift (ps)
+     - -12.6 (``axi_rdata``), 17 endpoints
+     - -13.4, 18 endpoints
+   * - transition over the limit
+     - 4 pins, 0.3473 ns
+     - none (electrical passes)
+
+The ECO put 306 hold buffers on the starvation detector's counters and elsewhere, swapped the
+divider's flop to SLVT and sized the buffer before its scan input; its incremental route and the
+layout check found no violation, SLVT rose to 27.3%. Two ends stand. The divider's scan input is
+fed from ``u_regs.axi_rdata[11]``, launched on the AXI tree at 660 ps and captured at the root at
+840 ps, with 139 ps of clock-to-output; the ECO could not speed that register, because its output
+``axi_rdata[11]`` misses hold in shift mode and the ECO's hold guard bars any change that makes a
+missed hold worse. The output holds are ports, which the ECO mends only when the path list names
+them, and sign-off's report lists the five worst hold paths of each view, all of them inside the
+spine in ``top-slack-7``. A second ECO with a list from both reports, and a scan order that feeds
+the divider from an AXI register near it with a light load, are the next steps; neither was run.
+
+The whole run of the top was not started on this layout: it takes about three hours or more at
+``-j 4``, which the working time did not leave. The project's checks (``make checks``) were not run
+on ``top-eco-3`` either.
