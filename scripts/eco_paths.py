@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""List the endpoints that miss a slack margin, and the pins over their transition limit, from timing reports in OpenSTA's report formats."""
+"""List the endpoints that miss a slack margin, and the pins over their transition limit, from timing reports in OpenSTA's report formats and from sign-off's table of every endpoint's slack."""
 
 import argparse
 import fnmatch
@@ -8,7 +8,14 @@ import re
 import os
 import sys
 
-REPORT_NAMES = ("setup.rpt", "hold.rpt", "max_slew.rpt")
+REPORT_NAMES = ("setup.rpt", "hold.rpt", "max_slew.rpt", "sta.tsv")
+TABLE_NAME = "sta.tsv"
+# Rows of the table by their first field: slack rows give one endpoint each, the rest describe
+# the session; a table ends with its end row.
+TABLE_KINDS = {"call", "cell", "cell_arc", "clock", "derived", "end", "loaded", "macro_pin", "nearest", "origin",
+               "port", "reference", "register", "sdc", "sink", "slack", "width", "worst"}
+TABLE_SIDES = {"max": "setup", "min": "hold"}
+TABLE_CHECKS = {"max": {"setup", "output setup", "latch setup", "recovery"}, "min": {"hold", "output hold", "removal"}}
 SLEW_NAME = "max_slew.rpt"
 SLEW_TITLE = re.compile(r"^max slew\s*$")
 SLEW_HEAD = re.compile(r"^Pin\s+Limit\s+Slew\s+Slack\s*$")
@@ -32,9 +39,9 @@ def report_files(names):
     for name in names:
         path = pathlib.Path(name)
         if path.is_dir():
-            found = sorted(p for p in path.rglob("*.rpt") if p.name in REPORT_NAMES)
+            found = sorted(p for p in path.rglob("*") if p.name in REPORT_NAMES)
             if not found:
-                raise ReportError(f"{path}: no setup.rpt, hold.rpt or max_slew.rpt below it")
+                raise ReportError(f"{path}: no setup.rpt, hold.rpt, max_slew.rpt or sta.tsv below it")
             files.extend(found)
         elif path.is_file():
             files.append(path)
@@ -69,8 +76,39 @@ def parse_slew(path, lines):
     return mode, corner, paths
 
 
+def parse_table(path, lines):
+    """Slack rows of sign-off's endpoint table: side, check, a flag, slack in ns, endpoint and startpoint."""
+    if len(path.parts) < 3:
+        raise ReportError(f"{path}: not in sign-off's MODE/CORNER folders")
+    mode, corner = path.parts[-3], path.parts[-2]
+    paths = []
+    ended = False
+    for number, line in enumerate(lines):
+        fields = line.split("\t")
+        if fields[0] not in TABLE_KINDS:
+            raise ReportError(f"{path}:{number + 1}: row kind '{fields[0]}' not understood")
+        if fields[0] == "end":
+            ended = True
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7 or fields[1] not in TABLE_SIDES or fields[2] not in TABLE_CHECKS[fields[1]]:
+            raise ReportError(f"{path}:{number + 1}: slack row not understood: {line}")
+        try:
+            slack = float(fields[4]) * SCALE["ns"]
+        except ValueError:
+            raise ReportError(f"{path}:{number + 1}: slack '{fields[4]}' is no number") from None
+        paths.append((TABLE_SIDES[fields[1]], fields[5], slack, "VIOLATED" if slack < 0 else "MET"))
+    if not ended:
+        raise ReportError(f"{path}: the table has no end row, so it may be cut short")
+    if not paths:
+        raise ReportError(f"{path}: no slack row")
+    return mode, corner, paths
+
+
 def parse(path):
     lines = path.read_text().splitlines()
+    if path.name == TABLE_NAME:
+        return parse_table(path, lines)
     if path.name == SLEW_NAME:
         if len(path.parts) < 3:
             raise ReportError(f"{path}: not in sign-off's MODE/CORNER folders")
