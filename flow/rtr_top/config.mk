@@ -85,6 +85,8 @@ export TOP_SCAN_CHAINS = 2
 export TOP_SCAN_BAND = 2.16
 export TOP_SCAN_LOCKUP = DLLx1_ASAP7_75t_R
 export TOP_SCAN_NOT_LAST = *u_sync_lock.stage?0?*
+# Synchronizer stages, which the scan stitching does not move from each other.
+export TOP_SYNCHRONIZERS = *u_sync_*
 
 # clock tree
 # The trunk and its four row taps are placed by cts_pre.tcl, and the tree builder works below
@@ -92,6 +94,10 @@ export TOP_SCAN_NOT_LAST = *u_sync_lock.stage?0?*
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+# Scan flops that the timing repair after the tree and after global routing may size to.
+# Synthesis bars every scan flop, so that its flops have scan twins, and the flow keeps that
+# list; without these a one-times scan flop drives whatever wire its fanout needs.
+export TOP_REPAIR_FLOP_CELLS = SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R
 export TOP_SDC = $(SDC_FILE)
 export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 # Delay cells at the foot of the trunk are shared by every row and leave the partitions'

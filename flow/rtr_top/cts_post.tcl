@@ -2,11 +2,11 @@
 # The port budgets count from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-# The AXI divider, clocked at the root some 600 ps ahead of the leaves, ends scan chain 17. Its
-# scan input takes a leaf register's bit only in shift mode, at 100 MHz, where sign-off times
-# it; in the functional mode sign-off holds scan_en at 0. The flow leaves scan_en free so that
-# shift paths get hold repair, so only the setup of that one input is left out of repair here.
-set_false_path -setup -to [get_pins "$::env(TOP_AXI_DIVIDER)/SI"]
+# The AXI divider, clocked at the root some 600 ps ahead of the leaves, ends scan chain 17.
+# Sign-off leaves scan_en free in the functional mode, so its scan input is timed at the
+# core period there, and repair works on it like on any other path.
+# stronger scan flops for the repair that follows
+unset_dont_use [get_lib_cells $::env(TOP_REPAIR_FLOP_CELLS)]
 estimate_parasitics -placement
 
 proc pin_arrival {iterm} {

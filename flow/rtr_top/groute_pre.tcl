@@ -13,3 +13,6 @@ foreach inst [$block getInsts] {
   incr count
 }
 puts "M7 closed to signals over $count partitions"
+
+# stronger scan flops for the repair after global routing
+unset_dont_use [get_lib_cells $::env(TOP_REPAIR_FLOP_CELLS)]

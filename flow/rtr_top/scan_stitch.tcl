@@ -59,6 +59,71 @@ foreach inst [$block getInsts] {
   lappend flops [list $domain $row $key [$inst getName] $inst]
 }
 set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $flops]]]]
+
+# the divider's scan input
+# The divider captures at the root, about a tree's insertion ahead of the AXI flop that feeds
+# it, so that path has the period less the insertion: about 110 ps for the flop's clock to
+# output and the wire. The divider and the clock gate stand at the root, which the clock tree
+# script puts just north of the PLL's keep-out at its clock output. The AXI flop nearest to
+# that spot among those whose output drives one other pin at most, synchronizer stages
+# (TOP_SYNCHRONIZERS) left beside each other, moves from its place in the
+# serpentine to just ahead of the divider, and from its place in the layout to beside the
+# root, where the detailed placement makes its place legal. Its own paths are AXI paths of
+# twice the core period.
+proc qn_fanout {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
+set pll ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "netpll"} {
+    set pll $inst
+  }
+}
+if {$pll eq ""} {
+  utl::error FLW 958 "scan: no PLL to find the clock root by"
+}
+set site [[lindex [$block getRows] 0] getSite]
+set clkout [[$pll findITerm CLKOUT] getBBox]
+set root_x [expr {([$clkout xMin] + [$clkout xMax]) / 2 / [$site getWidth] * [$site getWidth]}]
+set root_y [expr {([[$pll getBBox] yMax] + round($::env(TOP_PLL_HALO) * $dbu)) / [$site getHeight] * [$site getHeight] \
+  + [$site getHeight]}]
+set feeder ""
+foreach member $flops {
+  if {[lindex $member 0] != 1 || [qn_fanout [lindex $member 4]] > 1} {
+    continue
+  }
+  set synchronizer 0
+  foreach pattern $::env(TOP_SYNCHRONIZERS) {
+    if {[string match $pattern [lindex $member 3]]} {
+      set synchronizer 1
+    }
+  }
+  if {$synchronizer} {
+    continue
+  }
+  lassign [[lindex $member 4] getLocation] x y
+  set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+  if {$feeder eq "" || $distance < [lindex $feeder 0]} {
+    set feeder [list $distance $member]
+  }
+}
+if {$feeder eq ""} {
+  utl::error FLW 956 "scan: no AXI flop with a light load to feed the divider"
+}
+lassign $feeder distance member
+set at [lsearch -exact -index 3 $flops [lindex $member 3]]
+set flops [linsert [lreplace $flops $at $at] end-1 $member]
+if {[lindex $flops end 4] ne $divider} {
+  utl::error FLW 957 "scan: the divider is not last in the order"
+}
+[lindex $member 4] setLocation [expr {$root_x + 20 * [$site getWidth]}] $root_y
+[lindex $member 4] setPlacementStatus PLACED
+puts [format "scan: the divider takes its bit from %s, moved %.2f um to beside the clock root" [lindex $member 3] \
+  [expr {double($distance) / $dbu}]]
 set count [llength $flops]
 if {$count < $chains} {
   utl::error FLW 952 "scan: $count scan flops for $chains chains"
