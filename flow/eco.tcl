@@ -306,6 +306,12 @@ dict for {name slack} [dict get $listed slew] {
   if {$own <= $aim} {
     continue
   }
+  # A driver that the flow keeps from repair (the test_mode tree's, sized once at placement) is
+  # sized here all the same, since the list names its net, and stays kept.
+  set kept [$inst isDoNotTouch]
+  if {$kept} {
+    $inst setDoNotTouch 0
+  }
   set late_tns [tns max $late_scenes]
   set early_tns [tns min $early_scenes]
   set hold_before [cell_hold $cell $early_scenes]
@@ -336,14 +342,75 @@ dict for {name slack} [dict get $listed slew] {
     }
   }
   if {![llength $best]} {
+    $inst setDoNotTouch $kept
     puts [format "slew: %s stays at %.2f ps (aim %.2f), no change of %s gains" $name $own $aim $cell]
     continue
   }
   lassign $best choice to_slvt
   swap_to $cell $choice
+  $inst setDoNotTouch $kept
   incr slvt_cells $to_slvt
   incr slew_moves
   puts [format "slew: %s %s -> %s, %s %.2f -> %.2f ps (aim %.2f)" $cell $master $choice $name $own $best_slew $aim]
+}
+
+# transition: buffers where sizing the driver is not enough
+# A long net's transition is mostly its wire's, which a stronger driver hardly shortens. The
+# listed pins of a net still over their aim are grouped, pins within ECO_SLEW_CLUSTER um of
+# each other together, and each group gets a buffer of its own beside the driver, so that
+# each branch of the wire has a driver of its own and the driver sees only the buffers.
+set slew_nets {}
+dict for {name slack} [dict get $listed slew] {
+  set pin [object_of $name]
+  set aim [expr {[dict get $slew_before $name] + $slack - $::env(ECO_SLEW_ROOM)}]
+  if {[get_property $pin slew_max] > $aim} {
+    dict lappend slew_nets [get_full_name [get_nets -of_objects $pin]] $name
+  }
+}
+proc pin_place {name} {
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "transition: no placed pin $name"
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($::env(ECO_SLEW_CLUSTER) * $dbu)}]
+dict for {net names} $slew_nets {
+  set groups {}
+  foreach name $names {
+    lassign [pin_place $name] x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign $member other_name other_x other_y
+        if {abs($x - $other_x) + abs($y - $other_y) <= $reach} {
+          set near 1
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [concat $rest [list [concat $joined [list [list $name $x $y]]]]]
+  }
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+  lassign [pin_place [get_full_name $driver]] driver_x driver_y
+  foreach group $groups {
+    set pins [lmap member $group {object_of [lindex $member 0]}]
+    set buffer [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $pins \
+      -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+      -buffer_name eco_slew -net_name eco_slew]
+    incr slew_moves
+    incr slvt_cells [string match *_SL $::env(ECO_SLEW_BUFFER)]
+    puts [format "slew: %s before %d pins of %s (%s), beside its driver" [get_full_name $buffer] [llength $pins] $net \
+      [join [lmap member $group {lindex $member 0}] " "]]
+  }
 }
 
 # hold: buffers ahead of the early ends

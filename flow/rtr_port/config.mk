@@ -112,4 +112,8 @@ export ECO_FLOP_CELLS = SDFH*
 # A pin that the path list names for its transition is aimed this many ps under the limit beyond
 # the list's excess, since sign-off's extraction reads transitions above this timing's.
 export ECO_SLEW_ROOM = 16
+# A listed net that sizing its driver leaves over its aim gets a buffer beside the driver for
+# each group of its listed pins, pins within this many um grouped.
+export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_R
+export ECO_SLEW_CLUSTER = 40
 export ECO_SLEW_MARGIN =
