@@ -6,7 +6,7 @@ port-route-1,rtr_port,sign-off run 1,-18.1,,-30.4,0,0,,,port_route.rst
 port-route-2,rtr_port,sign-off run 2,4.3,0,3.9,0,0,5595.7,35974,port_route.rst
 top-route-1,rtr_top,sign-off run 1,-123.9,-30430,-51.0,,,5733.9,,top_route.rst
 ci-trial-1,both,CI from a clean clone (38 min),-118.8 (flat),,-46.2 (flat),,2,,,top_route.rst
-ci-trial-2,both,CI from a clean clone (40 min; 23 passed, 2 listed misses),-118.8 (flat),,-46.2 (flat),,2,,,top_route.rst
+ci-trial-2,both,"CI from a clean clone (40 min; 23 passed, 2 listed misses)",-118.8 (flat),,-46.2 (flat),,2,,,top_route.rst
 top-route-2,rtr_top,final (rebuild of top-route-1),-116.5,,-49.7,,,5940.7,56910,top_route_2.rst
 top-route-3,rtr_top,final (hint copies; allocator per output; request limit 430 ps),-57.0,-5429.9,-18.5,,,6174.5,58142,top_route_2.rst
 top-route-4,rtr_top,final (divider scanned; phase reads buffered),-25.2,-641.8,-10.0,,,6210.5,58615,top_route_2.rst
@@ -60,3 +60,13 @@ top-route-23,rtr_top,"final from a clean clone of commit 40ebb9e (31,038 synthes
 top-slack-7,rtr_top,sign-off slack and electrical on top-route-23,-75.6,,-32.4,,,,,top_closure.rst
 top-eco-3,rtr_top,"ECO of top-route-23 with the path list of top-slack-7 (306 hold buffers; routing clean)",,,,,0,,,top_closure.rst
 top-slack-8,rtr_top,sign-off slack and electrical on top-eco-3 (electrical passes),-26.7,,-13.4 (output hold in shift),,,,,top_closure.rst
+top-route-24,rtr_top,"final with the divider's scan input fed from the light-load AXI flop nearest the divider's placed spot (u_regs.held_data[15], 75 um from the root)",-78.0,-7250.8,-1.3,,,,,top_closure.rst
+top-slack-9,rtr_top,sign-off slack and electrical on top-route-24 (divider's scan input -82.6 ps; 310 setup ends; transition 2 pins),-82.6,,-27.0,,,,,top_closure.rst
+top-route-25,rtr_top,final with the feeder moved beside the clock root (u_clkrst.u_sync_lock.stage[1]),-95.3,-11163.7,7.2,,,,,top_closure.rst
+top-slack-10,rtr_top,"sign-off slack and electrical on top-route-25 (divider's scan input +38.3 ps; 431 setup ends, 366 from u_swalloc.body_taken_q[54]; transition 9 pins)",-92.4,,-18.1,,,,,top_closure.rst
+top-route-26,rtr_top,"top-route-25 with scan flops sizeable by the repair after the tree and global routing (1253 flops at x2 to x4, SLVT 16.2%; a work copy, no sign-off run)",-61.7,-7181.2,12.6,,,,,top_closure.rst
+top-route-27,rtr_top,"final with both changes and synchronizer stages kept out of the feeder choice (u_regs.clear_uncorr_q[7], moved 40.9 um); 1091 flops at x2 to x4",6.8,0.0,5.9,,,7272.1,75534,top_closure.rst
+top-slack-11,rtr_top,sign-off slack and electrical on top-route-27 (slack passes; transition 6 pins on the test_mode net at 0.381 ns),9.4,,5.0,,,,,top_closure.rst
+top-eco-4,rtr_top,"ECO of top-route-27 with the list of top-slack-11: two buffers on the test_mode net (sizing its driver gained nothing); routing clean; SLVT 29.0%",6.8,0.0,19.1,,0,7272.4,75536,top_closure.rst
+top-slack-12,rtr_top,sign-off slack and electrical on top-eco-4 (both pass; setup +9.4 ps at SS func; hold +5.0 ps at FF shift),9.4,,5.0,,,,,top_closure.rst
+checks-5,both,"make checks on top-eco-4 and port-route-5: all pass; insertion 643.4 ps max, 567.8 ps mean over 58498 sinks; port-register skew 91.4 ps SS, 19.9 ps FF; flat timing +6.8 ps setup (slow func), +11.1 ps hold (fast shift); SLVT 16.1% and 29.0%",6.8,,11.1,,,,,top_closure.rst

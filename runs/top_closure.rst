@@ -249,3 +249,67 @@ the divider from an AXI register near it with a light load, are the next steps; 
 The whole run of the top was not started on this layout: it takes about three hours or more at
 ``-j 4``, which the working time did not leave. The project's checks (``make checks``) were not run
 on ``top-eco-3`` either.
+
+The divider's scan feeder and scan flops that repair may size
+-------------------------------------------------------------
+
+Sign-off leaves ``scan_en`` free in the functional mode, so the AXI divider's scan input, clocked
+at the root, is timed at the core period from a register on the AXI tree: about 110 ps remain for
+that register's clock to output and the wire. The flow had kept that input out of repair with a
+setup exception written for a mode that holds ``scan_en`` low, which sign-off no longer uses. Two
+changes address the cause: the scan stitching moves the light-load AXI flop nearest the root to
+just ahead of the divider in the chain and, in the layout, beside the root (synchronizer stages
+excluded, so that each synchronizer's stages stay together); and the exception is gone, so the
+flow's repair works on that input like on any other.
+
+The first layouts with a moved feeder missed setup elsewhere, by up to 95 ps, on spine registers
+that one-times scan flops launch across long wires (366 of the 431 ends of ``top-slack-10`` start at
+``u_swalloc.body_taken_q[54]``, a flop with 281 ps of output slew). Synthesis bars scan flops so
+that its flops have scan twins, and the flow kept that bar, so repair could buffer such a net
+but never size its flop. The repair after the clock tree and after global routing may now size
+scan flops to x2, x3 and x4 (``TOP_REPAIR_FLOP_CELLS``); ``top-route-27`` has 1,091 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - flow's setup (ps), WNS / TNS
+     - sign-off (ps)
+   * - top-route-24, top-slack-9
+     - feeder nearest the divider's placed spot, 75 um from the root
+     - -78.0 / -7,250.8
+     - setup -82.6 (divider's scan input), hold -27.0, output hold -10.7, 2 pins over transition
+   * - top-route-25, top-slack-10
+     - feeder moved beside the root (a synchronizer's second stage, 73 um from its first)
+     - -95.3 / -11,163.7
+     - divider's scan input +38.3; setup -92.4, 431 ends; hold -18.1; 9 pins over transition
+   * - top-route-26 (no sign-off run)
+     - as top-route-25, with scan flops sizeable by repair
+     - -61.7 / -7,181.2
+     - 
+   * - top-route-27, top-slack-11
+     - both, synchronizer stages kept out of the feeder choice
+     - +6.8 / 0
+     - setup +9.4, hold +5.0; 6 pins on the ``test_mode`` net at 0.381 ns, limit 0.32 ns
+   * - top-eco-4, top-slack-12
+     - ECO with the list of top-slack-11
+     - +6.8 / 0
+     - slack and electrical pass: setup +9.4 (SS func), hold +5.0 (FF shift)
+
+The ``test_mode`` net is held constant in both modes, so the flow's repair leaves it, and the
+placement script sizes its inverter once and keeps it from later sizing. The ECO may now size
+such a driver when the list names its net, but no stronger inverter lowered the transition at the
+far pins, which is mostly the wire's; so the ECO puts a buffer beside the driver for each group of
+listed pins, one for the five gates west of the PLL and one for the clock mux's select, and the
+routed result passes. The path list now comes from sign-off's table of every endpoint's slack,
+which names every end under the margin (3 ps), not only the five worst paths of each view.
+
+The project's checks on ``top-eco-4`` and ``port-route-5`` (``checks-5``) all pass: clock insertion
+643.4 ps worst and 567.8 ps mean over 58,498 sinks at SS; port-register skew 91.4 ps at SS and
+19.9 ps at FF; flat timing +6.8 ps setup (slow func) and +11.1 ps hold (fast shift) between
+registers, boundary paths +7.3 ps setup and +1.9 ps hold; scan shift and X after reset pass; SLVT
+16.1% in the partition and 29.0% at the top. The flat check also times the top's ports against
+its own mean clock arrival and reads the AXI inputs' hold in slow shift at -34.2 ps; sign-off
+judges the ports, against its reference register, and passes them, so the flat figure there is
+reported, not judged, and the ECO list was taken from sign-off's table alone.
