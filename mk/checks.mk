@@ -220,3 +220,21 @@ xprop-case:
 	grep -q '^XPROP unknown AXI' $(CHECK_BUILD)/xprop-case/verdict.log \
 	  || { echo "FAIL xprop-case: failed, but not on the AXI outputs"; exit 1; }; \
 	echo "PASS xprop-case: the bench failed without a reset"
+
+# figures for the records of the mission's risks, on the layouts that the checks time
+# They judge nothing; a session that cannot find a figure fails.
+# the partition rows from north to south, and the partition's outline in um
+RISK_PORT_SIZE := 103.68 111.24
+RISK_ROWS := u_port_xp,u_port_xn u_port_yp,u_port_yn u_port_zp,u_port_zn u_port_nic0,u_port_nic1
+risk_settings = CHECK_ROWS='$(RISK_ROWS)' CHECK_TOP_DEF=$(TOP_BUILD)/final.def CHECK_PARTITION_CLOCK=clk \
+  CHECK_SRAM=fakeregfile_128x64
+
+.PHONY: risk-figures
+risk-figures: $(check_timing_views)
+	@rm -rf $(CHECK_BUILD)/risk-figures; status=0; \
+	$(call check_session,risk-figures,slow,func,$(CHECK_SDC_FUNC),$(risk_settings),$(CHECK_BUILD)/risk-figures); \
+	$(call check_session,risk-figures,fast,func,$(CHECK_SDC_FUNC),$(risk_settings),$(CHECK_BUILD)/risk-figures); \
+	$(call check_session,risk-figures,fast,shift,$(CHECK_SDC_SHIFT),$(risk_settings),$(CHECK_BUILD)/risk-figures); \
+	python3 scripts/spine_tracks.py $(TOP_BUILD)/final.def --size $(RISK_PORT_SIZE) \
+	  > $(CHECK_BUILD)/risk-figures/spine_tracks.txt || status=1; \
+	exit $$status

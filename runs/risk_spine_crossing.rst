@@ -6,149 +6,97 @@ its input bus to the 8:1 selector at the height of the destination pair, and ent
 destination partition's ``xi_*`` register. Each port has 327 wires each way (the 320-bit flit,
 head, tail, poison, valid and the 3-bit output VC). Of the 775 ps of the path, the budgets give
 500 ps to the spine's wire and selection, 150 ps to the source partition and 125 ps to the
-destination.
-The figures below are read on the final layout of the top (``top-eco-1``, the ECO of
-``top-route-21``) with the partition of ``port-route-5``.
+destination. The figures are read on the final layouts: the top of ``top-eco-4`` (the ECO of
+``top-route-27``) and the partition of ``port-route-5``.
 
-Crossing delay by source row
-----------------------------
+Crossing delay by source partition
+----------------------------------
 
-Run ``risk-flat-1`` timed both levels flat at SS in functional mode, as the project's flat timing
-check loads them (the top's routed parasitics, the partition's own in each copy), and took the
-worst setup path for each of the 56 ordered pairs of partitions through ``xo_*`` and ``xi_*``.
-The crossing is counted from the output of the source partition's port buffer to the input of
-the destination's, so it holds the spine's repeaters, the selector and every wire between. The
-path length is the sum of the Manhattan distances between the pins along the path, on the
-placement of the final DEF. For each source row the farthest destination row gave the longest
-crossing, and the table keeps the worst of its four partition pairs.
+Run ``risk-figures-1`` (``make risk-figures``) times both levels' netlists and routed parasitics
+as one at SS in functional mode and takes, for each source partition, the worst setup path
+through its ``xo_*`` pins. The timer lists no hierarchical pin, so the spine's share is counted
+from the last pin inside the source partition (its output port buffer) to the first pin inside
+the destination (its input port buffer): the spine's repeaters, the selector and every wire
+between.
 
 .. list-table::
    :header-rows: 1
 
-   * - source row, worst pair
-     - crossing (ps)
-     - cells / wires (ps)
-     - path / pin to pin (um)
-     - setup slack (ps)
-   * - north to south, X- to NIC0
-     - 497.0
-     - 389.3 / 107.6
-     - 462, 462
-     - +52.3
-   * - second to south, Y- to NIC1
-     - 561.9
-     - 479.1 / 82.8
-     - 391, 242
-     - -1.1
-   * - third to north, Z+ to X+
-     - 536.3
-     - 447.5 / 88.7
-     - 405, 242
-     - +21.5
-   * - south to north, NIC0 to X+
-     - 511.0
-     - 293.6 / 217.4
-     - 541, 363
-     - +32.3
+   * - source
+     - worst slack (ps)
+     - spine's share of that path (ps)
+     - destination register
+   * - X+
+     - +50.6
+     - 482.7
+     - NIC1 ``u_out.in_flit[149]``
+   * - X-
+     - +37.1
+     - 512.9
+     - NIC0 ``u_out.in_flit[188]``
+   * - Y+
+     - +35.0
+     - 499.6
+     - NIC0 ``u_out.in_flit[196]``
+   * - Y-
+     - +42.5
+     - 468.7
+     - NIC1 ``u_out.in_flit[128]``
+   * - Z+
+     - +45.9
+     - 460.4
+     - X- ``u_out.in_flit[149]``
+   * - Z-
+     - +35.1
+     - 500.1
+     - X- ``u_out.in_flit[63]``
+   * - NIC0
+     - +33.6
+     - 500.4
+     - X- ``u_out.in_flit[264]``
+   * - NIC1
+     - +24.5
+     - 520.8
+     - X+ ``u_out.in_flit[199]``
 
-The crossings take 0.9 to 1.4 ps for each um of path, against the budgets' estimate of 0.35
-ps/um for a buffered wire. The longest, Y- to NIC1 (``xo_flit[60]``), leaves the east spine edge,
-runs 70 um west and then down the west side of the spine through five ``BUFx2`` repeaters of the
-L flavour, each driving 47 to 74 um for 58 to 82 ps, meets its selector (``AO32x1`` and
-``OR3x1``) 20 um above the PLL keep-out and runs 71 um east to NIC1. The five weak buffers carry
-most of the delay (``risk-flat-1``, arrival in ps)::
+The worst crossing, NIC1 to X+ (south row to north row, the longest run)::
 
-    u_port_yn/output2712/Y           716.9   BUFx3_ASAP7_75t_SL
-    rebuffer5985/Y                   775.3   BUFx2_ASAP7_75t_L
-    load_slew23305/Y                 867.2   BUFx2_ASAP7_75t_L
-    rebuffer5986/Y                   961.2   BUFx2_ASAP7_75t_L
-    max_length23802/Y               1055.0   BUFx2_ASAP7_75t_L
-    rebuffer5987/Y                  1155.2   BUFx2_ASAP7_75t_L
-    _43896_/Y                       1234.1   OR3x1_ASAP7_75t_L  (selector)
-    u_port_nic1/input1985/A         1278.8   BUFx2_ASAP7_75t_L
+    last pin in the source partition  u_port_nic1/output2545/Y   arrival  720.4
+    first pin in the destination      u_port_xp/input1818/A      arrival 1241.2
+    spine 520.8; required 1308.6, slack +24.5
 
-Three of the four rows cross in more than the 500 ps share, by up to 62 ps. The paths still
-close near zero because the two partitions' sides of them take about 60 ps less than their
-shares of 150 and 125 ps.
+The spine takes 460 to 521 ps of the 500 ps that the budgets give it, and the longest runs,
+between the NIC row and the north row, go over it by up to 21 ps. They still meet setup, by
+24.5 ps, because the partitions use less than their shares at each end. Sign-off of the top by
+the partitions' views passes setup with +9.4 ps at SS (``top-slack-12``), and the flat timing
+check reads +6.8 ps worst between registers (``checks-5``); neither worst path is a crossing.
 
-Setup slack
------------
+Track use
+---------
 
-.. list-table::
-   :header-rows: 1
+``scripts/spine_tracks.py`` (part of ``make risk-figures``, run ``risk-figures-1``) counts the
+routed signal wires of the final DEF that cross horizontal cuts through the spine, on the
+vertical layers, against the layer's tracks between the partition columns (111.02 to 208.93 um).
+Power straps are neither counted as wires nor taken off the tracks, so the shares are of all
+tracks, not of the free ones.
 
-   * - worst crossbar setup, SS, functional
-     - flat (``risk-flat-1``)
-     - sign-off (``top-slack-5``)
-   * - flit data, partition to partition
-     - -1.1 ps, Y- to NIC1 ``xi_flit[60]``
-     - +8.5 ps, Y- to NIC1 ``xi_flit[85]``
-   * - selects, ``u_swalloc.xsel`` to ``xi_*``
-     - -2.6 ps, ``xsel[30]`` to Y- ``xi_flit[54]``
-     - +16.8 ps, ``xsel[30]`` to Y- ``xi_flit[54]``
+::
 
-Sign-off times the partitions by their views and reads the crossbar 10 to 20 ps better than the
-flat timing does. The crossbar passes at sign-off, with less than 10 ps in hand on the second
-row's flits to the NIC row.
+    cut                   y um                M3                M5                M7               all
+    row 1 middle         58.12    60 of 2720    2%    48 of 2040    2%    40 of 1530    3%   148 of 6290    2%
+    gap 1-2             118.69  1306 of 2720   48%  1001 of 2040   49%   782 of 1530   51%  3089 of 6290   49%
+    row 2 middle        179.27  1375 of 2720   51%   928 of 2040   45%   642 of 1530   42%  2945 of 6290   47%
+    gap 2-3             239.84  1696 of 2720   62%  1194 of 2040   59%   809 of 1530   53%  3699 of 6290   59%
+    row 3 middle        300.42  1723 of 2720   63%  1234 of 2040   60%   920 of 1530   60%  3877 of 6290   62%
+    gap 3-4             361.00  1612 of 2720   59%  1146 of 2040   56%   806 of 1530   53%  3564 of 6290   57%
+    row 4 middle        421.57  1257 of 2720   46%   910 of 2040   45%   688 of 1530   45%  2855 of 6290   45%
 
-Tracks across the spine
------------------------
+Rows are numbered from the south; the PLL fills the spine at the south row's middle. The busiest
+cut, through the middle of the third row from the south (the Y row), carries 3,877 vertical
+wires, 62% of all vertical tracks in the spine. The global route of ``top-route-27`` reports 3,246
+gcell edges over their adjusted capacity, all of them with free tracks left, and the ECO's
+routed layout check (``top-eco-4``) finds no violation.
 
-Run ``risk-wires-1`` counted the vertical routed wire segments of the final DEF that cross a
-horizontal line through the spine (x from 111.024 to 208.926 um), layer by layer. The crossbar
-input buses are the nets from each ``xo_*`` pin through its repeaters to the selectors, found by
-connectivity. Only the input buses run the spine's height, because each selector stands at its
-destination's row. A wire that crosses the line twice counts twice.
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - tracks (usable)
-     - north channel, 361 um
-     - mid-height, 240 um
-     - south channel, 119 um
-   * - M3
-     - 2,719 (1,360)
-     - 816 of 1,293
-     - 853 of 1,173
-     - 1,020 of 1,306
-   * - M5
-     - 2,040 (1,630)
-     - 974 of 1,165
-     - 948 of 1,212
-     - 861 of 994
-   * - M7
-     - 1,530 (920)
-     - 826 of 1,025
-     - 788 of 1,113
-     - 735 of 868
-   * - total
-     - 6,289 (3,910)
-     - 2,616 of 3,483
-     - 2,589 of 3,498
-     - 2,616 of 3,168
-
-Each cell gives the crossbar's wires of all the signal wires crossing the line. At mid-height
-the crossbar takes 2,589 tracks, close to the 2,616 of the floorplan, which is 66% of the usable
-tracks. The other signals take 909 more, against about 100 in the floorplan, so the spine uses
-89% of its usable tracks there, not 69%. M7 carries 1,113 wires against its usable 920, so the
-signals reach into the share that the floorplan kept for the clock trunk and the via stacks to
-M8.
-
-The global route of ``top-route-21`` reported the same pressure over the whole die::
-
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    M3             1935051       1018458           52.63%             0 /  2 / 294
-    M5             1343382        685544           51.03%             0 /  1 / 205
-    M7              936633        519893           55.51%             0 /  1 / 183
-
-Its tightest area, at (191.5, 339.7) um in the spine beside Y-, was filled to 106% of what
-detailed routing can take, and 1.3% of the die stood above 100%. Its congestion report lists 721 overflowing cells, all in the spine: 628 with vertical overflow
-between 124 and 366 um (the second and third rows), and 69 with horizontal overflow along the
-top of the PLL halo. Detailed routing and the ECO's routing ended with no violations.
-
-Not checked: the crossings at the fast corner, hold on the crossbar (see the record of the clock
-by partition row), and the delay of the flits' own wires inside the partitions. The track count
-reads the DEF's wire segments and not the router's track grid, and it counts a wide wire of the
-clock trunk as one track.
+Not checked: hold of the crossing paths alone (the boundary hold in the record of the clock by
+partition row takes every path through a partition pin, crossings included), the crossing in
+shift mode, and the tracks that power straps take.

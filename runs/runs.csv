@@ -70,3 +70,4 @@ top-slack-11,rtr_top,sign-off slack and electrical on top-route-27 (slack passes
 top-eco-4,rtr_top,"ECO of top-route-27 with the list of top-slack-11: two buffers on the test_mode net (sizing its driver gained nothing); routing clean; SLVT 29.0%",6.8,0.0,19.1,,0,7272.4,75536,top_closure.rst
 top-slack-12,rtr_top,sign-off slack and electrical on top-eco-4 (both pass; setup +9.4 ps at SS func; hold +5.0 ps at FF shift),9.4,,5.0,,,,,top_closure.rst
 checks-5,both,"make checks on top-eco-4 and port-route-5: all pass; insertion 643.4 ps max, 567.8 ps mean over 58498 sinks; port-register skew 91.4 ps SS, 19.9 ps FF; flat timing +6.8 ps setup (slow func), +11.1 ps hold (fast shift); SLVT 16.1% and 29.0%",6.8,,11.1,,,,,top_closure.rst
+risk-figures-1,both,"make risk-figures on top-eco-4 and port-route-5: clock arrival and boundary hold by partition row, slack by pipeline cycle, the spine crossing taken apart, and the spine's track use",,,,,,,,risk_clock_rows.rst
