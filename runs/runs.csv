@@ -71,3 +71,12 @@ top-eco-4,rtr_top,"ECO of top-route-27 with the list of top-slack-11: two buffer
 top-slack-12,rtr_top,sign-off slack and electrical on top-eco-4 (both pass; setup +9.4 ps at SS func; hold +5.0 ps at FF shift),9.4,,5.0,,,,,top_closure.rst
 checks-5,both,"make checks on top-eco-4 and port-route-5: all pass; insertion 643.4 ps max, 567.8 ps mean over 58498 sinks; port-register skew 91.4 ps SS, 19.9 ps FF; flat timing +6.8 ps setup (slow func), +11.1 ps hold (fast shift); SLVT 16.1% and 29.0%",6.8,,11.1,,,,,top_closure.rst
 risk-figures-1,both,"make risk-figures on top-eco-4 and port-route-5: clock arrival and boundary hold by partition row, slack by pipeline cycle, the spine crossing taken apart, and the spine's track use",,,,,,,,risk_clock_rows.rst
+handoff-1,both,"make handoff and make handoff-check on top-eco-4 and port-route-5: 37 files present, pins, GDS, merge, SPEF, SDC, budgets and Liberty-against-flat checks pass",,,,,,,,top_closure.rst
+clean-build-1,both,"synthesis and layout of both levels from a clean clone of commit 7c48c4f (9 minutes): the final DEFs of port-route-5 and top-eco-4 again, equal to the line",6.8,0.0,19.1,,0,7272.4,75536,top_closure.rst
+top-signoff-2,rtr_top,"whole sign-off at -j 4 with --record on top-eco-4 (2 h 12 min, alone): 27 checks pass; clocks fails (the AXI divider drives scan_out[17] from 0.571 ns before the test clock's mean, limit 0.5 ns) and levels fails (no partition run on this build's GDS)",9.4,,5.0,,0,6880.9,31038,top_closure.rst
+port-signoff-6,rtr_port,"whole sign-off at -j 8 with --record on port-route-5 as rebuilt: 27 checks pass; coverage's compile killed for memory while top layout runs ran beside it",6.3,,11.0,,0,5600.0,26527,top_closure.rst
+top-route-28,rtr_top,"final with the AXI divider left out of the scan chains (not adopted)",-46.6,-3891.2,-3.2,,,6734.5,70894,top_closure.rst
+top-slack-13,rtr_top,"sign-off slack and electrical on top-route-28: 166 setup ends (crossbar NIC0 to X+), 382 hold ends at FF shift, 8 pins over transition",-41.1,,-11.5,,,,,top_closure.rst
+top-eco-5,rtr_top,"ECO of top-route-28 with the list of top-slack-13 (286 setup changes, 683 hold buffers; routing clean); sign-off top-slack-14: setup -10.0 ps on 12 crossbar ends, hold and electrical pass",-10.0,,,,0,,,top_closure.rst
+top-eco-6,rtr_top,"as top-eco-5 with the ECO aiming at 15 ps of setup (540 setup changes; SLVT 20.3%); sign-off top-slack-15: slack and electrical pass",5.6,,3.0,,0,6817.2,71578,top_closure.rst
+checks-6,both,"make checks on top-eco-6: clock insertion 675.6 ps against 650 ps (u_regs.ring_core[15]), flat setup -4.7 ps (slow func); skew, scan shift, X after reset and Vt mix pass",-4.7,,11.1,,,,,top_closure.rst

@@ -18,3 +18,23 @@ rtr_port,setup_slack_ns,0.006264
 rtr_port,synth_cells,26527
 rtr_port,timed_endpoints,48300
 rtr_port,wire_length_um,259938
+rtr_top,bench_credit_cycles,6
+rtr_top,bench_cycles,10167
+rtr_top,bench_enter_crossing_gbps,3197
+rtr_top,bench_latency_cycles,7
+rtr_top,bench_throughput_gbps,3200
+rtr_top,bench_turn_wrap_gbps,3200
+rtr_top,bench_uniform_gbps,1862
+rtr_top,cell_area_um2,6880.93
+rtr_top,core_area_um2,151812
+rtr_top,die_area_um2,153600
+rtr_top,excepted_endpoints,2188
+rtr_top,exceptions,16
+rtr_top,hold_slack_ns,0.004977
+rtr_top,max_delays_ns,0.8
+rtr_top,period_ns,6.4
+rtr_top,power_mw,57.9734
+rtr_top,setup_slack_ns,0.009429
+rtr_top,synth_cells,31038
+rtr_top,timed_endpoints,27614
+rtr_top,wire_length_um,1.84107e+06

@@ -313,3 +313,51 @@ registers, boundary paths +7.3 ps setup and +1.9 ps hold; scan shift and X after
 its own mean clock arrival and reads the AXI inputs' hold in slow shift at -34.2 ps; sign-off
 judges the ports, against its reference register, and passes them, so the flat figure there is
 reported, not judged, and the ECO list was taken from sign-off's table alone.
+
+Whole sign-off run on top-eco-4
+-------------------------------
+
+``signoff run signoff/rtr_top.toml -j 4 --record`` on ``top-eco-4`` (``top-signoff-2``, commit
+``7c48c4f``) ran alone on the machine for 2 hours 12 minutes and ended in SIGNOFF FAIL: 27
+checks passed, among them bench, coverage, mutants, gate-level simulation, equivalence, LVS, DRC
+on 308 windows, IR, slack and electrical; two failed::
+
+    FAIL  clocks       9 of 10 items passed, 6232 s
+            fail port_skew/shift/SS/clk_test: 0.57078 ns (at most 0.5), u_clkrst.axi_div$_DFF_P_/CLK
+            at 0.1798, mean 0.7506; 1 of 2078 port registers over
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rtr_port: no run of its own has judged this GDS; see 'signoff help levels'
+
+The first is the AXI divider as the last flop of scan chain 17: it drives ``scan_out[17]``, so
+it counts as a port register, and it is clocked at the root, 571 ps before the test clock's mean
+arrival, where sign-off allows 500 ps. No place in a chain suits a flop clocked 600 ps ahead of
+every other: last, it is a port register; anywhere else, the next flop would see that skew as
+hold. The fix is to leave the divider out of the chains, as the reset synchronizers are; in shift mode the
+clock gate that it enables is held open, so a chain does not need it. The second is the build:
+the machine had been reset, and the partition's own whole run had judged the GDS of an earlier
+build (``port-route-5``), not the one rebuilt here, so the partition's whole run was started
+again on it. The run wrote its 20 figures to ``runs/signoff.csv``; IR drop at the top is 1.81%
+on VDD, 1.75% on VSS and 1.23% on VDDA.
+
+The divider out of the chains, tried
+------------------------------------
+
+With the divider left out of the chains (and the feeder's move dropped with it) the top was laid
+out again (``top-route-28``). It came out with the crossbar's repeaters too weak again: -46.6 ps
+in the flow's report, and in sign-off (``top-slack-13``) -41.1 ps on 166 setup ends from NIC0 to
+X+, -11.5 ps of hold on 382 link inputs at FF in shift mode and the same ``test_mode`` net over
+its transition limit. The ECO with that list (``top-eco-5``) left -10.0 ps on 12 crossbar ends
+(``top-slack-14``): it had aimed at +3.1 ps, and its incremental route took 13 ps back. With the
+ECO aiming at 15 ps (``top-eco-6``, 540 setup changes, 683 hold buffers, SLVT 20.3%) sign-off's
+slack and electrical checks pass (``top-slack-15``: setup +5.6 ps, hold +3.0 ps), but the
+project's checks do not (``checks-6``): the latest clock sink, ``u_regs.ring_core[15]``, arrives
+at 675.6 ps against the 650 ps limit, and flat timing misses setup by 4.7 ps at the partitions'
+boundary. That layout was therefore not adopted, and the handed-over top stays ``top-eco-4``, on
+which every project check passes and sign-off's clocks check misses as above; the settings of
+these runs were not kept. The clock tree of the new placement was not examined further for lack
+of time: why the register block's core registers land 32 ps later than on ``top-route-27`` is the
+first question for the next attempt, which keeps the divider out of the chains.
+
+The partition's rerun on this build (``port-signoff-6``) passed 27 checks, but the kernel killed
+the compile of its coverage check for memory while the runs above went on beside it; it was
+started again alone (``port-signoff-7``).
