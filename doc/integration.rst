@@ -9,9 +9,9 @@ that places it, connects it, supplies it and brings it up. The ports, the protoc
 registers are specified in the interface document, and the floorplan and clocking are derived in
 the specification.
 
-Figures measured on a layout name the run that made them. The clock arrivals, the IR drop and the
-slack will change with the final layouts and are to be read again from the runs that replace
-``top-eco-1`` (the ECO of ``top-route-21``) and ``port-route-5``.
+Figures measured on a layout name the run that made them. They are read on the layouts that are
+handed over: the top of ``top-eco-4`` (the ECO of ``top-route-27``) and the partition of
+``port-route-5``.
 
 Outline and placement
 =====================
@@ -219,37 +219,37 @@ corner, midway between early and late arrival.
      - run
    * - latest sink
      - 650 ps
-     - 644.8 ps
-     - ``checks-2``
+     - 643.4 ps
+     - ``checks-5``
    * - mean over all sinks
      - target 610 ps
-     - 576.0 ps
-     - ``checks-2``
+     - 567.8 ps
+     - ``checks-5``
    * - earliest sink (the AXI divider's flop at the root)
      -
-     - 43.8 ps
-     - ``checks-2``
+     - 46.5 ps
+     - ``checks-5``
    * - sinks of both levels
      -
-     - 58,497
-     - ``checks-2``
+     - 58,498
+     - ``checks-5``
    * - partitions' clock pins
      -
-     - 367 to 376 ps, the north row earliest
-     - ``risk-clock-1``
+     - 359.3 to 367.4 ps, the north row earliest
+     - ``risk-figures-1``
    * - skew at the port registers
      - 120 ps
-     - 73.1 ps slow, 35.0 ps fast, over 2,879 port registers of both levels
-     - ``checks-3``
+     - 91.4 ps slow, 19.9 ps fast, over 2,879 port registers of both levels
+     - ``checks-5``
    * - arrival at ``clk_net_out`` and ``clk_axi_out``
      -
      - not recorded
      -
 
 The port budgets count from the mean arrival at the router's registers. The specification allows
-that mean to lie up to 40 ps before the adapters' 650 ps. On ``top-eco-1`` it lies 74.0 ps
-before it (``checks-2``). Counted from the adapters' own clock, the adapters and the NIC therefore
-have 74.0 ps less than their share on the router's inputs and 74.0 ps more on its outputs; this
+that mean to lie up to 40 ps before the adapters' 650 ps. On ``top-eco-4`` it lies 82.2 ps
+before it (``checks-5``). Counted from the adapters' own clock, the adapters and the NIC therefore
+have 82.2 ps less than their share on the router's inputs and 82.2 ps more on its outputs; this
 is an open item.
 
 Port budgets
@@ -406,10 +406,11 @@ A change at any other time can cut a clock pulse.
 
 There are 18 chains, two in each partition and two in the spine. The reset synchronizers and the
 PLL are outside the chains. The AXI clock divider's phase flop, clocked ahead of both clock trees,
-is the last flop of chain 17, and a lockup latch stands where a spine chain passes from the core
-clock to the AXI clock. The shift simulation passed through every chain of both levels
-(``checks-2``): 58,397 scan flops in 18 chains of 1,038 to 3,520 flops, the partitions' chains
-3,520 each; four flops stay outside the chains (the reset synchronizers).
+is the last flop of chain 17, fed from an AXI register placed beside it, and a lockup latch
+stands where a spine chain passes from the core clock to the AXI clock. The shift simulation
+passed through every chain of both levels (``checks-5``): 58,398 scan flops in 18 chains of 1,039
+to 3,520 flops, the partitions' chains 3,520 each; four flops stay outside the chains (the reset
+synchronizers).
 
 IR drop
 =======
@@ -431,21 +432,21 @@ They rest on the logic activity of the sustained workload and on the 1.5 mW take
    * - VDD
      - 1% partition, 2% top
      - 0.56%
-     - 1.78% (12.4 mV)
-     - ``port-route-4``, ``top-ir-2``
+     - 1.81% (12.7 mV)
+     - ``port-route-4``, ``top-signoff-2``
    * - VSS
      - 1% partition, 2% top
      - 0.55%
-     - 1.60% (11.2 mV)
-     - ``port-route-4``, ``top-ir-2``
+     - 1.75% (12.2 mV)
+     - ``port-route-4``, ``top-signoff-2``
    * - VDDA
      - 2%
      -
      - 1.23% (8.6 mV at the PLL)
-     - ``top-ir-2``
+     - ``top-signoff-2``
 
-The worst VDD and VSS points lie in the spine, at about (154, 196) um and (170, 196) um
-(``top-ir-2``). Partition and top together reach 2.34% of the 3% on VDD.
+The worst VDD and VSS points lie in the spine, at about (145, 196) um and (161, 342) um
+(``top-signoff-2``). Partition and top together reach 2.37% of the 3% on VDD.
 
 SRAM timing view
 ================
@@ -532,25 +533,19 @@ misses.
    * - item
      - figure
      - run
-   * - top setup, slow corner, functional mode
-     - -68.9 ps on the scan input of the root-clocked AXI divider (from ``u_regs.axi_rdata[5]``,
-       chain 17), -38.8 ps on the allocator's hints into ``u_port_xn``, 39 endpoints in all
-     - ``top-slack-5``
-   * - top transition limit, slow corner
-     - 0.3445 ns against 0.32 ns on the divider's output net, 4 pins
-     - ``top-slack-5``
-   * - flat timing across both levels
-     - setup -83.2 ps (slow, functional) on the same two kinds of path; hold met
-     - ``checks-2``
-   * - record of the top's whole sign-off run
-     - the run at ``-j 4`` was stopped unfinished after 110 minutes, ten checks passed
-     - ``top-signoff-1``
+   * - skew of a port register in shift mode (sign-off's clocks check)
+     - 0.571 ns against 0.5 ns: the AXI divider, clocked at the root, ends scan chain 17 and
+       drives ``scan_out[17]``
+     - ``top-signoff-2``
+   * - the partition's whole run on the GDS handed over (sign-off's levels check)
+     - not yet recorded; the top's whole run is to be repeated after it
+     - ``top-signoff-2``, ``port-signoff-6``
 
 The following are not misses of a check but are still open for the integrator:
 
 * The arrival of the forwarded clocks at ``clk_net_out`` and ``clk_axi_out`` is not recorded.
-* The mean clock arrival lies 74.0 ps before the adapters' 650 ps, against 40 ps in the budget
-  derivation (``checks-2``).
+* The mean clock arrival lies 82.2 ps before the adapters' 650 ps, against 40 ps in the budget
+  derivation (``checks-5``).
 * The hand-off's Liberty views of ``rtr_top`` carry its pins, loads and limits but no timing
   arcs, because the core clock starts at the PLL inside the top and no clock enters at a port.
   Its LEF abstract has the M9 supply pins; the M8 straps stand in it as obstructions.

@@ -571,9 +571,9 @@ the link ports' buffers and the hold buffers ahead of the partitions' receive pi
      - 320
      - 480
 
-The router is planned at 243,085 cells, the count to which the RTL synthesizes with
-``NUM_VC`` at 8, which is 26,527 cells in each partition (run ``port-route-5``) and 30,869 in the
-spine. The partition's outline is sized from its synthesized area, as the budgets document derives
+The router is planned at 243,254 cells, the count to which the RTL synthesizes with
+``NUM_VC`` at 8, which is 26,527 cells in each partition (run ``port-route-5``) and 31,038 in the
+spine, the eight partitions and the PLL counted as one cell each (run ``top-route-27``). The partition's outline is sized from its synthesized area, as the budgets document derives
 it (section Outline), and was fixed at the RTL freeze at 103.68 x 111.24 um.
 
 The plan started from an estimate of about 310,000 cells, with 34,000 in each partition and 38,000
@@ -623,11 +623,11 @@ selector sits under its eight inputs at the height of its destination pair. The 
 NIC pair stand in the band above the halo, with the clock mux, the divider and the AXI registers.
 The allocator sits at mid-height.
 
-The spine synthesizes to 30,869 cells against the estimate of 38,000, which took them as mostly
+The spine synthesizes to 31,038 cells against the estimate of 38,000, which took them as mostly
 multiplexers of about 0.12 um\ :sup:`2`. The crossbar selects each of the 327 bits of an output
 by an AND-OR of the eight inputs under one-hot selects, and the allocator's state for each output
 VC and each input VC is the part that follows the VC count. Four VCs took 12% off a six-VC spine
-in the trial synthesis, which gave 23,965 spine cells at eight VCs. The count rose to 30,869 over
+in the trial synthesis, which gave 23,965 spine cells at eight VCs. The count rose to 31,038 over
 the top's setup closure, which added the hint copies, judged the allocator's requests per output
 and set a synthesis limit on the request paths (run record Top setup closure). The estimate gives
 no count of cells for each crossbar bit, so the difference is not assigned further. The spine's
@@ -752,7 +752,7 @@ Targets
    * - Vt mix
      - SLVT at most 32% of cells, LVT free
    * - size
-     - planned 243,085 cells (26,527 per partition, 30,869 in the spine); ceiling 68,000 cells
+     - planned 243,254 cells (26,527 per partition, 31,038 in the spine); ceiling 68,000 cells
        per partition and 76,000 at the top
    * - clock insertion delay
      - at most 650 ps (target 610 ps at SS)
