@@ -538,8 +538,8 @@ misses.
        drives ``scan_out[17]``
      - ``top-signoff-2``
    * - the partition's whole run on the GDS handed over (sign-off's levels check)
-     - not yet recorded; the top's whole run is to be repeated after it
-     - ``top-signoff-2``, ``port-signoff-6``
+     - passes now (``port-signoff-7``); the top's whole run is to be repeated after it
+     - ``top-signoff-2``, ``port-signoff-7``
 
 The following are not misses of a check but are still open for the integrator:
 

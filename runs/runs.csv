@@ -80,3 +80,4 @@ top-slack-13,rtr_top,"sign-off slack and electrical on top-route-28: 166 setup e
 top-eco-5,rtr_top,"ECO of top-route-28 with the list of top-slack-13 (286 setup changes, 683 hold buffers; routing clean); sign-off top-slack-14: setup -10.0 ps on 12 crossbar ends, hold and electrical pass",-10.0,,,,0,,,top_closure.rst
 top-eco-6,rtr_top,"as top-eco-5 with the ECO aiming at 15 ps of setup (540 setup changes; SLVT 20.3%); sign-off top-slack-15: slack and electrical pass",5.6,,3.0,,0,6817.2,71578,top_closure.rst
 checks-6,both,"make checks on top-eco-6: clock insertion 675.6 ps against 650 ps (u_regs.ring_core[15]), flat setup -4.7 ps (slow func); skew, scan shift, X after reset and Vt mix pass",-4.7,,11.1,,,,,top_closure.rst
+port-signoff-7,rtr_port,"whole sign-off at -j 8 with --record on port-route-5 as rebuilt, alone on the machine (51 min): SIGNOFF PASS, 28 checks",6.3,,11.0,,0,5600.0,26527,top_closure.rst

@@ -360,4 +360,5 @@ first question for the next attempt, which keeps the divider out of the chains.
 
 The partition's rerun on this build (``port-signoff-6``) passed 27 checks, but the kernel killed
 the compile of its coverage check for memory while the runs above went on beside it; it was
-started again alone (``port-signoff-7``).
+started again alone (``port-signoff-7``) and ended in SIGNOFF PASS after 51 minutes, so the
+top's levels item waits only for the top's next whole run.
