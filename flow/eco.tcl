@@ -119,6 +119,83 @@ foreach inst [$block getInsts] {
   dict set originals [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# scan: registers taken out of their chains
+# A register named in ECO_SCAN_BYPASS leaves its scan chain on the routed layout. What its output
+# fed in the chain (the next register's scan input, a lockup latch or the scan output's buffer,
+# from the first buffer that serves the chain alone) takes the net of the register's own scan
+# input, and its scan input takes its data input's net, so that it captures the same in both
+# modes. Each net that gains or loses a pin is routed again below.
+set scan_nets {}
+proc chain_successors {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master])
+        || ($pin eq "A" && [string match scan_port_* [$inst getName]])} {
+      lappend found $iterm
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[chain_successors $out]
+      }
+    }
+  }
+  return $found
+}
+# the pin to move for a successor: the input of the furthest buffer before it that drives
+# nothing else
+proc chain_branch {iterm} {
+  while 1 {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]]
+        || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $iterm
+    }
+    set loads 0
+    foreach other [$net getITerms] {
+      incr loads [$other isInputSignal]
+    }
+    if {$loads != 1} {
+      return $iterm
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+foreach name $::env(ECO_SCAN_BYPASS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    error "ECO_SCAN_BYPASS names $name, which is no scan register of the design"
+  }
+  set chain_in [[$inst findITerm SI] getNet]
+  set data [[$inst findITerm D] getNet]
+  set output [[$inst findITerm QN] getNet]
+  if {$chain_in eq "NULL" || $data eq "NULL" || $output eq "NULL"} {
+    error "$name has no scan input, data input or output net"
+  }
+  set successors [chain_successors $output]
+  if {[llength $successors] != 1} {
+    error "$name has [llength $successors] successors in its chain, not one"
+  }
+  set successor [lindex $successors 0]
+  set branch [chain_branch $successor]
+  set old [$branch getNet]
+  $branch disconnect
+  $branch connect $chain_in
+  [$inst findITerm SI] disconnect
+  [$inst findITerm SI] connect $data
+  foreach net [list $old $chain_in $data] {
+    dict set scan_nets [$net getName] $net
+  }
+  puts [format "scan: %s leaves its chain; %s/%s now reads %s, and its scan input reads %s" $name \
+    [[$branch getInst] getName] [[$branch getMTerm] getName] [$chain_in getName] [$data getName]]
+}
+
 # setup: Vt swaps and sizes along the late paths
 # Each round takes, for every end still under its aim, the one change on its worst path that
 # gains it most: the SLVT twin of a cell, or a stronger cell of the same kind, the launching and
@@ -525,6 +602,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set touched [dict merge $touched $scan_nets]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

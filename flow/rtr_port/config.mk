@@ -117,3 +117,5 @@ export ECO_SLEW_ROOM = 16
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_R
 export ECO_SLEW_CLUSTER = 40
 export ECO_SLEW_MARGIN =
+# Registers taken out of their scan chains on the routed layout: none in the partition.
+export ECO_SCAN_BYPASS =

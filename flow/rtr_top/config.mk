@@ -192,3 +192,8 @@ export ECO_SLEW_ROOM = 16
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_R
 export ECO_SLEW_CLUSTER = 40
 export ECO_SLEW_MARGIN =
+# Registers taken out of their scan chains on the routed layout. The AXI divider, clocked at
+# the root about 570 ps ahead of the test clock's mean arrival at the other registers, is last
+# in its chain by the stitching and would drive scan_out[17] as a port register; out of the chain
+# it toggles in shift as in function, and the clock gate that it enables is held open there.
+export ECO_SCAN_BYPASS = u_clkrst.axi_div$$_DFF_P_

@@ -2,7 +2,8 @@
 # The port budgets count from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-# The AXI divider, clocked at the root some 600 ps ahead of the leaves, ends scan chain 17.
+# The AXI divider, clocked at the root some 600 ps ahead of the leaves, ends scan chain 17
+# until the ECO stage takes it out of the chain on the routed layout.
 # Sign-off leaves scan_en free in the functional mode, so its scan input is timed at the
 # core period there, and repair works on it like on any other path.
 # stronger scan flops for the repair that follows

@@ -39,7 +39,11 @@ proc clock_domain {inst} {
 # from the south edge, where the scan pins are. The chains share the order in equal parts,
 # so that only one chain passes from the core clock to the AXI clock. The AXI divider flop,
 # clocked at the root ahead of both trees, comes last, where it takes its bit from a later
-# clock and holds it for the scan output.
+# clock and holds it for the scan output. As the last flop of chain 17 it would be the port
+# register of scan_out[17], clocked about 570 ps ahead of the test clock's mean arrival at the
+# others, so the ECO stage takes it out of the chain on the routed layout (ECO_SCAN_BYPASS) and
+# its feeder, beside the root, drives the scan output. Stitched without the divider, the top
+# was placed anew and its clock tree missed the insertion limit (record of the top's closure).
 set divider [$block findInst $::env(TOP_AXI_DIVIDER)]
 if {$divider eq "NULL"} {
   utl::error FLW 955 "scan: no AXI divider flop $::env(TOP_AXI_DIVIDER)"
