@@ -167,11 +167,16 @@ scan_level = python3 scripts/scan_shift.py run --level $(1) --chains $(2) --sim 
   --tb rtr_scan_$(1)_tb --bench tb/scan/rtr_scan_chain.sv tb/scan/rtr_scan_$(1)_tb.sv \
   --port-netlist $(3) --models $(check_cell_models) --extra $(scan_macro_models) --out $(4) $(5)
 
+# Scan flops of the top that belong in no chain: the ECO stage takes the AXI divider out of
+# its chain on the routed layout (ECO_SCAN_BYPASS in the top's settings). The check fails where
+# a flop so named is still in a chain, or is no scan flop of the netlist.
+CHECK_TOP_SCAN_OUTSIDE ?= u_clkrst.axi_div$$_DFF_P_
+
 scan-shift: $(check_netlist_views)
 	@status=0; \
 	$(call scan_level,port,2,$(CHECK_PORT_NETLIST),$(CHECK_BUILD)/scan-shift/port) || status=1; \
-	$(call scan_level,top,18,$(CHECK_PORT_NETLIST),$(CHECK_BUILD)/scan-shift/top,--top-netlist $(CHECK_TOP_NETLIST)) \
-	  || status=1; \
+	$(call scan_level,top,18,$(CHECK_PORT_NETLIST),$(CHECK_BUILD)/scan-shift/top,--top-netlist $(CHECK_TOP_NETLIST) \
+	  --outside '$(CHECK_TOP_SCAN_OUTSIDE)') || status=1; \
 	$(call check_verdict,scan-shift,every chain of both levels)
 
 # a copy of the partition netlist with one scan input tied low
@@ -184,7 +189,13 @@ scan-shift-case: $(check_netlist_views)
 	if [ $$status -ne 0 ]; then echo "FAIL scan-shift-case: the broken chain passed"; exit 1; fi; \
 	grep -q 'broken' $(CHECK_BUILD)/scan-shift-case/verdict.log \
 	  || { echo "FAIL scan-shift-case: failed, but no chain was found broken"; exit 1; }; \
-	echo "PASS scan-shift-case: the check failed on the broken chain"
+	flop=$$(python3 scripts/scan_shift.py first $(CHECK_PORT_NETLIST)) || exit 1; \
+	$(call scan_level,port,2,$(CHECK_PORT_NETLIST),$(CHECK_BUILD)/scan-shift-case/outside,--outside "$$flop") \
+	  > $(CHECK_BUILD)/scan-shift-case/outside.log && status=1; cat $(CHECK_BUILD)/scan-shift-case/outside.log; \
+	if [ $$status -ne 0 ]; then echo "FAIL scan-shift-case: a chained flop named as outside passed"; exit 1; fi; \
+	grep -q 'the chains hold' $(CHECK_BUILD)/scan-shift-case/outside.log \
+	  || { echo "FAIL scan-shift-case: failed, but not on the chains' count"; exit 1; }; \
+	echo "PASS scan-shift-case: the check failed on the broken chain and on a chained flop named as outside"
 
 # four-state run of the RTL top with the PLL model
 xprop_cells := $(check_cell_models)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(check_cell_models)/asap7sc7p5t_AO_RVT_TT_201020.v

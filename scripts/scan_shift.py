@@ -59,6 +59,14 @@ def cut(arguments):
     print(f"cut: scan input of {first.group(2)} tied low in {arguments.out}")
 
 
+def first(arguments):
+    """The name of a netlist's first scan flop."""
+    found = SCAN_FLOP.search(readable(arguments.netlist, "netlist").read_text())
+    if not found:
+        fail(f"no scan flop in {arguments.netlist}")
+    print(found.group(2).lstrip("\\"))
+
+
 def run(arguments):
     out_dir = pathlib.Path(arguments.out)
     out_dir.mkdir(parents=True, exist_ok=True)
@@ -68,6 +76,7 @@ def run(arguments):
     flops = len(SCAN_FLOP.findall(text))
     plain = len(PLAIN_FLOP.findall(text))
     bound = flops
+    own_names = {name.lstrip("\\") for _, name in SCAN_FLOP.findall(text)}
     if arguments.level == "top":
         top_netlist = readable(arguments.top_netlist, "top netlist")
         text = top_netlist.read_text()
@@ -76,11 +85,17 @@ def run(arguments):
         if not copies:
             fail(f"no instance of {arguments.partition} in {top_netlist}")
         flops = own + copies * flops
+        own_names = {name.lstrip("\\") for _, name in SCAN_FLOP.findall(text)}
         plain = len(PLAIN_FLOP.findall(text)) + copies * plain
         bound = own + bound
         netlists.append(top_netlist)
     if not flops:
         fail(f"no scan flop in the {arguments.level} netlist")
+    # scan flops that the layout takes out of the chains, by name in the level's own netlist
+    for name in arguments.outside:
+        if name not in own_names:
+            fail(f"--outside names {name}, which is no scan flop of the {arguments.level} netlist")
+    chained = flops - len(arguments.outside)
 
     models = cell_models(pathlib.Path(arguments.models), out_dir / "cells")
     extra = [readable(path, "model") for path in arguments.extra]
@@ -106,7 +121,7 @@ def run(arguments):
     shifted = sum(length for _, length, *_ in chains if length > 0)
     broken = [c for c, *_, state in chains if state != "ok"]
     figure = (f"{arguments.level}, {len(chains)} chains, {shifted} of {flops} scan flops shifted, "
-              f"{plain} flops without scan")
+              f"{len(arguments.outside)} left out by name, {plain} flops without scan")
     if code != 0 or not verdict:
         fail(f"the simulation ended with {code} and no verdict, see {log}")
     if len(chains) != arguments.chains:
@@ -117,8 +132,8 @@ def run(arguments):
              f"(chain {first[0]}: length {first[1]}, {first[4]} wrong bits), see {report}")
     if verdict[-1] != "PASS":
         fail(f"{figure}; the bench failed, see {log}")
-    if shifted != flops:
-        fail(f"{figure}: the chains hold {shifted} flops, the netlists {flops}")
+    if shifted != chained:
+        fail(f"{figure}: the chains hold {shifted} flops, the netlists {flops} of which {chained} belong in them")
     lengths = sorted(length for _, length, *_ in chains)
     print(f"PASS {CHECK}: {figure}, chain lengths {lengths[0]} to {lengths[-1]}, parity as the lengths give")
 
@@ -138,12 +153,17 @@ def main():
     shift.add_argument("--models", required=True, help="folder of the kit's cell models")
     shift.add_argument("--extra", nargs="+", default=[], help="package first, then macro models")
     shift.add_argument("--least", type=int, default=64, help="pattern bits compared at least per chain")
+    shift.add_argument("--outside", nargs="*", default=[],
+                       help="scan flops of the level's own netlist that belong in no chain")
     shift.add_argument("--out", required=True)
     shift.set_defaults(action=run)
     edit = commands.add_parser("cut", help="tie the scan input of the first scan flop low")
     edit.add_argument("netlist")
     edit.add_argument("out")
     edit.set_defaults(action=cut)
+    name = commands.add_parser("first", help="name the first scan flop")
+    name.add_argument("netlist")
+    name.set_defaults(action=first)
     arguments = parser.parse_args()
     if arguments.command == "run" and arguments.level == "top" and not arguments.top_netlist:
         fail("the top level needs --top-netlist")
