@@ -124,8 +124,11 @@ foreach inst [$block getInsts] {
 # fed in the chain (the next register's scan input, a lockup latch or the scan output's buffer,
 # from the first buffer that serves the chain alone) takes the net of the register's own scan
 # input, and its scan input takes its data input's net, so that it captures the same in both
-# modes. Each net that gains or loses a pin is routed again below.
+# modes. Its scan enable takes a constant low from a tie cell (ECO_SCAN_TIE) beside it, so that
+# no port path reaches it, as none reaches a register outside the chains. Each net that gains or
+# loses a pin is routed again below.
 set scan_nets {}
+set scan_ties 0
 proc chain_successors {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -189,11 +192,34 @@ foreach name $::env(ECO_SCAN_BYPASS) {
   $branch connect $chain_in
   [$inst findITerm SI] disconnect
   [$inst findITerm SI] connect $data
-  foreach net [list $old $chain_in $data] {
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable eq "NULL"} {
+    error "$name has no scan enable net"
+  }
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_SCAN_TIE)] eco_scan_tie[incr scan_ties]]
+  set low [odb::dbNet_create $block "[$tie getName]_net"]
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $low
+    }
+  }
+  [$inst findITerm SE] disconnect
+  [$inst findITerm SE] connect $low
+  lassign [$inst getLocation] x y
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set readers 0
+  foreach iterm [$enable getITerms] {
+    incr readers [$iterm isInputSignal]
+  }
+  if {!$readers} {
+    error "the scan enable net [$enable getName] of $name would drive nothing"
+  }
+  foreach net [list $old $chain_in $data $enable] {
     dict set scan_nets [$net getName] $net
   }
-  puts [format "scan: %s leaves its chain; %s/%s now reads %s, and its scan input reads %s" $name \
-    [[$branch getInst] getName] [[$branch getMTerm] getName] [$chain_in getName] [$data getName]]
+  puts [format "scan: %s leaves its chain; %s/%s now reads %s, its scan input reads %s, and its scan enable %s" \
+    $name [[$branch getInst] getName] [[$branch getMTerm] getName] [$chain_in getName] [$data getName] [$tie getName]]
 }
 
 # setup: Vt swaps and sizes along the late paths

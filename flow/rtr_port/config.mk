@@ -119,3 +119,5 @@ export ECO_SLEW_CLUSTER = 40
 export ECO_SLEW_MARGIN =
 # Registers taken out of their scan chains on the routed layout: none in the partition.
 export ECO_SCAN_BYPASS =
+# Tie cell that holds the scan enable of such a register low.
+export ECO_SCAN_TIE = TIELOx1_ASAP7_75t_R

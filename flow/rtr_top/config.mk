@@ -196,4 +196,7 @@ export ECO_SLEW_MARGIN =
 # the root about 570 ps ahead of the test clock's mean arrival at the other registers, is last
 # in its chain by the stitching and would drive scan_out[17] as a port register; out of the chain
 # it toggles in shift as in function, and the clock gate that it enables is held open there.
+# Its scan enable is tied low, since scan_en there would make it a port register all the same.
 export ECO_SCAN_BYPASS = u_clkrst.axi_div$$_DFF_P_
+# Tie cell that holds the scan enable of such a register low.
+export ECO_SCAN_TIE = TIELOx1_ASAP7_75t_R
