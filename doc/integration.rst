@@ -405,12 +405,14 @@ A change at any other time can cut a clock pulse.
        in the spine
 
 There are 18 chains, two in each partition and two in the spine. The reset synchronizers and the
-PLL are outside the chains. The AXI clock divider's phase flop, clocked ahead of both clock trees,
-is the last flop of chain 17, fed from an AXI register placed beside it, and a lockup latch
-stands where a spine chain passes from the core clock to the AXI clock. The shift simulation
-passed through every chain of both levels (``checks-5``): 58,398 scan flops in 18 chains of 1,039
-to 3,520 flops, the partitions' chains 3,520 each; four flops stay outside the chains (the reset
-synchronizers).
+PLL are outside the chains. The AXI clock divider's phase flop, clocked at the root ahead of
+both clock trees, is outside them too: it is a scan flop whose scan input reads its own data input
+and whose scan enable is tied low, so that it toggles in shift as in function, and the clock gate
+that it enables is held open in shift. Chain 17 ends on the AXI register placed beside it, and a
+lockup latch stands where a spine chain passes from the core clock to the AXI clock. The shift
+simulation passed through every chain of both levels (``checks-8``): 58,397 scan flops in 18
+chains of 1,038 to 3,520 flops, the partitions' chains 3,520 each; five flops stay outside the
+chains (the four reset synchronizer flops and the divider).
 
 IR drop
 =======

@@ -4,7 +4,8 @@ The latency bound on the final layouts
 A head on the input pins in cycle 0 is on the output pins in cycle 7, against the
 specification's limit of nine cycles, and the two spare cycles are held for a register in the
 spine crossing or on the grant. This record reads the slack of each cycle at SS on the final
-layouts, the top of ``top-eco-4`` (the ECO of ``top-route-27``) and the partition of
+layouts, the top of ``top-eco-8`` (the ECO of ``top-route-27``, with the AXI divider out of its scan
+chain) and the partition of
 ``port-route-5``, to show which cycle would have to take one of those registers.
 
 The SRAM read takes two cycles. VC selection presents the read address to the six
@@ -17,8 +18,8 @@ Slack by cycle
 
 Worst setup slack at SS in functional mode, in ps. The partition column is the partition's own
 sign-off against its budgets (``port-route-5``), the top column sign-off of the top with the
-partition's views (``top-slack-12``, read from its table of every endpoint), and the flat column
-both levels' netlists timed as one (``risk-figures-1``, ``make risk-figures``).
+partition's views (``top-slack-17``, read from its table of every endpoint), and the flat column
+both levels' netlists timed as one (``risk-figures-2``, ``make risk-figures``).
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +32,8 @@ both levels' netlists timed as one (``risk-figures-1``, ``make risk-figures``).
    * - 1
      - link pins to the input register, write data into the SRAM
      - +32.4 (``wdata_in``)
-     - +22.9 (``nic0_rx_flit``)
-     - +54.0 (link pins), +28.0 (``wdata_in``)
+     - +23.0 (``nic0_rx_flit``)
+     - +54.3 (link pins), +28.0 (``wdata_in``)
    * - 2
      - hints from the allocator through VC selection to the VC state and the SRAM read address
      - +6.3 (VC state), +10.4 (``raddr_in``)
@@ -61,20 +62,20 @@ both levels' netlists timed as one (``risk-figures-1``, ``make risk-figures``).
    * - 6
      - output stage to the link pins
      -
-     - +89.6 (``nic1_tx_vc``)
-     - +7.3 (``nic1_tx_vc``, against the flat timer's own port reference)
+     - +89.5 (``nic1_tx_vc``)
+     - +13.7 (``nic1_tx_vc``, against the flat timer's own port reference)
 
-The flat lines of ``risk-figures-1``::
+The flat lines of ``risk-figures-2``::
 
-    1 link pins into the partitions      +54.0  lnk_xn_rx_flit[302] -> u_port_xn/u_rx.in_flit[302]$_DFF_P_/D
-    1 write data into the SRAM           +28.0  u_port_yn/u_rx.open_in[4]$_SDFFE_PP0P_/QN -> u_port_yn/u_mem3.u_ram/wdata_in[0]
+    1 link pins into the partitions      +54.3  lnk_xn_rx_flit[302] -> u_port_xn/u_rx.in_flit[302]$_DFF_P_/D
+    1 write data into the SRAM           +28.0  u_port_nic1/u_rx.open_in[4]$_SDFFE_PP0P_/QN -> u_port_nic1/u_mem3.u_ram/wdata_in[0]
     2 hints into the partitions          +9.0  u_swalloc.hint_head[34]$_DFF_P_/QN -> u_port_zp/u_vcsel.s_age[4][14]$_DFFE_PP_/D
     2 read address into the SRAM         +13.9  u_port_nic1/u_vcsel.c_age[1][6]$_DFFE_PP_/QN -> u_port_nic1/u_mem5.u_ram/raddr_in[4]
     3 requests out of the partitions     +26.1  u_port_nic1/u_vcsel.req_vc[1]$_DFF_P_/QN -> u_swalloc.free_q[9]$_DFF_P_/D
     3 read data out of the SRAM          +443.4  u_port_yn/u_mem0.u_ram/rdata_out[9] -> u_port_yn/u_read.word[9]$_DFF_P_/D
     4 correction into the xo registers   +47.8  u_port_nic1/u_read.word[377]$_DFF_P_/QN -> u_port_nic1/u_read.xo_flit[17]$_DFF_P_/D
     5 crossing, xo to xi                 +24.5  u_port_nic1/u_read.xo_flit[199]$_DFF_P_/QN -> u_port_xp/u_out.in_flit[199]$_DFF_P_/D
-    6 output stage to the link pins      +7.3  u_port_nic1/u_out.tx_vc[1]$_DFF_P_/QN -> nic1_tx_vc[1]
+    6 output stage to the link pins      +13.7  u_port_nic1/u_out.tx_vc[1]$_DFF_P_/QN -> nic1_tx_vc[1]
 
 Every cycle meets setup at both levels and flat. The top's worst endpoint of all, +9.4 ps, is
 the hint into Z+ of cycle 2.

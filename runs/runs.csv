@@ -81,3 +81,12 @@ top-eco-5,rtr_top,"ECO of top-route-28 with the list of top-slack-13 (286 setup 
 top-eco-6,rtr_top,"as top-eco-5 with the ECO aiming at 15 ps of setup (540 setup changes; SLVT 20.3%); sign-off top-slack-15: slack and electrical pass",5.6,,3.0,,0,6817.2,71578,top_closure.rst
 checks-6,both,"make checks on top-eco-6: clock insertion 675.6 ps against 650 ps (u_regs.ring_core[15]), flat setup -4.7 ps (slow func); skew, scan shift, X after reset and Vt mix pass",-4.7,,11.1,,,,,top_closure.rst
 port-signoff-7,rtr_port,"whole sign-off at -j 8 with --record on port-route-5 as rebuilt, alone on the machine (51 min): SIGNOFF PASS, 28 checks",6.3,,11.0,,0,5600.0,26527,top_closure.rst
+top-eco-7,rtr_top,"ECO of top-route-27 with the list of top-slack-11 and the AXI divider taken out of scan chain 17 (scan_out[17] from its feeder, its scan input from its data net); 6 nets routed again, routing clean; SLVT 29.0%",6.8,0.0,19.1,,0,7272.4,75536,top_closure.rst
+top-slack-16,rtr_top,"sign-off slack, electrical and clocks on top-eco-7: slack and electrical pass (setup +9.4 ps, hold +5.0 ps); clocks still 0.571 ns on the divider, a port register through scan_en at its scan enable",9.4,,5.0,,,,,top_closure.rst
+checks-7,both,"make checks on top-eco-7: all pass but scan shift, which counted the divider outside the chains as a miss until it took such flops by name",6.8,,11.1,,,,,top_closure.rst
+top-eco-8,rtr_top,"as top-eco-7 with the divider's scan enable tied low (one tie cell); 8 nets routed again, 3 cells placed, routing and layout check clean; SLVT 29.0%",6.8,0.0,19.1,,0,7272.5,75537,top_closure.rst
+checks-8,both,"make checks on top-eco-8 and port-route-5: all pass; insertion 643.2 ps max, 567.7 ps mean; port-register skew 91.4 ps SS, 20.0 ps FF; flat +6.8 ps setup, +11.1 ps hold; scan shift 58397 flops in 18 chains, the divider left out by name",6.8,,11.1,,,,,top_closure.rst
+risk-figures-2,both,"make risk-figures on top-eco-8 and port-route-5: every figure within 1 ps of risk-figures-1 but the flat timer's port paths, whose own reference moved (NIC1 input hold in shift +0.9 ps, nic1_tx_vc setup +13.7 ps); spine track use unchanged",,,,,,,,risk_clock_rows.rst
+handoff-2,both,"make handoff and make handoff-check on top-eco-8 and port-route-5: every view present, pins, GDS, merge, SPEF, SDC, budgets and Liberty-against-flat checks pass",,,,,,,,top_closure.rst
+top-slack-17,rtr_top,"sign-off slack, electrical and clocks on top-eco-8 at -j 4: all pass (setup +9.4 ps at SS func, hold +5.0 ps at FF shift; clocks 10 of 10, the divider no longer a port register)",9.4,,5.0,,,,,top_closure.rst
+clean-signoff-1,both,"make signoff SIGNOFF_FLAGS=--record from a clean clone of commit 6938ce4: stopped after the partition's run (44 min), whose coverage compile the kernel killed for memory while the top's layout views and flat timing ran beside it in another tree; 26 checks passed; its figures were not carried over",,,,,,,,top_closure.rst

@@ -362,3 +362,59 @@ The partition's rerun on this build (``port-signoff-6``) passed 27 checks, but t
 the compile of its coverage check for memory while the runs above went on beside it; it was
 started again alone (``port-signoff-7``) and ended in SIGNOFF PASS after 51 minutes, so the
 top's levels item waits only for the top's next whole run.
+
+The divider out of its chain by the ECO
+---------------------------------------
+
+The third attempt keeps the layout that closed (``top-route-27``) and takes the divider out of
+chain 17 in the ECO stage on the routed database (``ECO_SCAN_BYPASS``), so that neither the
+placement nor the clock tree is made anew. What the divider's output fed in the chain, the buffer
+of ``scan_out[17]``, now reads the net of the divider's scan input, which its feeder beside the
+root drives; the divider's scan input reads its data net, its own inverted output, so that it
+toggles in shift as in function; and its scan enable is held low by a tie cell beside it
+(``ECO_SCAN_TIE``). The tie is needed: with only the first two changes (``top-eco-7``) sign-off
+still counted the divider as a port register, through ``scan_en`` at its scan enable, and read
+the same 0.571 ns (``top-slack-16``)::
+
+    OPEN  clocks       9 of 10 items passed, 2964 s
+            fail port_skew/shift/SS/clk_test: 0.57077 ns (at most 0.5), u_clkrst.axi_div$_DFF_P_/CLK
+            at 0.1798, mean 0.7506; 1 of 2078 port registers over
+
+With the tie (``top-eco-8``) the ECO routed 8 nets again and placed 3 cells (the tie and the two
+transition buffers of ``top-eco-4``); the detailed route and the layout check found no
+violation. The rest of the layout is that of ``top-eco-4``: the ECO's own timing reads the same
+figures before and after, and the project's checks (``checks-8``) move by 0.2 ps at most, since
+the router also moved some wires near the clock root::
+
+    PASS clock-insertion: max 643.2 ps, min 46.4 ps, mean 567.7 ps over 58498 sinks (limit 650 ps, slow)
+    PASS port-skew: worst spread 91.4 ps (slow) of 2 corners, limit 120 ps
+    PASS flat-timing: worst setup 6.8 ps (slow func), worst hold 11.1 ps (fast func)
+    PASS scan-shift: top, 18 chains, 58397 of 58398 scan flops shifted, 1 left out by name, 4 flops
+         without scan, chain lengths 1038 to 3520, parity as the lengths give
+
+The scan shift check now takes the flops that belong in no chain by name (the divider) and fails
+where such a flop is still chained; its case shows it failing on a chained flop named so.
+Boundary hold at the top's ports in fast shift mode reads +0.9 ps in the flat check (``checks-8``)
+against +1.9 ps on ``top-eco-4`` (``checks-5``), on a NIC1 input whose external delay counts from
+the mean arrival.
+
+Sign-off's slack, electrical and clocks checks on ``top-eco-8`` (``top-slack-17``, at ``-j 4``)
+all pass; the divider is no longer a port register, and the slack figures are those of
+``top-eco-4``::
+
+    PASS  slack        42 of 42 items passed, 393 s
+    PASS  electrical   13 of 13 items passed, 393 s
+    PASS  clocks       10 of 10 items passed, 3139 s
+    figures: period_ns=6.4 setup_slack_ns=0.009429 hold_slack_ns=0.00497
+
+``make handoff`` and its view check pass on the new layout (``handoff-2``), and ``make
+risk-figures`` gives the risk records' figures on it (``risk-figures-2``): every figure within
+1 ps of ``risk-figures-1``, but the flat timer's port paths, whose reference register moved with
+the mean arrival (the NIC1 input's hold in shift mode +0.9 ps, ``nic1_tx_vc`` +13.7 ps).
+
+A first ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit ``6938ce4``
+(``clean-signoff-1``) rebuilt both levels to the same final DEFs, but the kernel killed the
+partition's coverage compile for memory (20 GB resident) while the layout views, the risk
+figures and the clocks check above ran beside it in the working tree; the partition's run
+ended in SIGNOFF FAIL with 26 checks passed, and ``make signoff`` stopped before the top's run.
+It was started again on a fresh clone with nothing else on the machine.
