@@ -10,7 +10,8 @@ registers are specified in the interface document, and the floorplan and clockin
 the specification.
 
 Figures measured on a layout name the run that made them. They are read on the layouts that are
-handed over: the top of ``top-eco-4`` (the ECO of ``top-route-27``) and the partition of
+handed over: the top of ``top-eco-8`` (the ECO of ``top-route-27``, with the AXI divider out of
+its scan chain) and the partition of
 ``port-route-5``.
 
 Outline and placement
@@ -219,37 +220,37 @@ corner, midway between early and late arrival.
      - run
    * - latest sink
      - 650 ps
-     - 643.4 ps
-     - ``checks-5``
+     - 643.2 ps
+     - ``checks-8``
    * - mean over all sinks
      - target 610 ps
-     - 567.8 ps
-     - ``checks-5``
+     - 567.7 ps
+     - ``checks-8``
    * - earliest sink (the AXI divider's flop at the root)
      -
-     - 46.5 ps
-     - ``checks-5``
+     - 46.4 ps
+     - ``checks-8``
    * - sinks of both levels
      -
      - 58,498
-     - ``checks-5``
+     - ``checks-8``
    * - partitions' clock pins
      -
-     - 359.3 to 367.4 ps, the north row earliest
-     - ``risk-figures-1``
+     - 359.1 to 367.2 ps, the north row earliest
+     - ``risk-figures-2``
    * - skew at the port registers
      - 120 ps
-     - 91.4 ps slow, 19.9 ps fast, over 2,879 port registers of both levels
-     - ``checks-5``
+     - 91.4 ps slow, 20.0 ps fast, over 2,879 port registers of both levels
+     - ``checks-8``
    * - arrival at ``clk_net_out`` and ``clk_axi_out``
      -
      - not recorded
      -
 
 The port budgets count from the mean arrival at the router's registers. The specification allows
-that mean to lie up to 40 ps before the adapters' 650 ps. On ``top-eco-4`` it lies 82.2 ps
-before it (``checks-5``). Counted from the adapters' own clock, the adapters and the NIC therefore
-have 82.2 ps less than their share on the router's inputs and 82.2 ps more on its outputs; this
+that mean to lie up to 40 ps before the adapters' 650 ps. On ``top-eco-8`` it lies 82.3 ps
+before it (``checks-8``). Counted from the adapters' own clock, the adapters and the NIC therefore
+have 82.3 ps less than their share on the router's inputs and 82.3 ps more on its outputs; this
 is an open item.
 
 Port budgets
@@ -546,8 +547,8 @@ misses.
 The following are not misses of a check but are still open for the integrator:
 
 * The arrival of the forwarded clocks at ``clk_net_out`` and ``clk_axi_out`` is not recorded.
-* The mean clock arrival lies 82.2 ps before the adapters' 650 ps, against 40 ps in the budget
-  derivation (``checks-5``).
+* The mean clock arrival lies 82.3 ps before the adapters' 650 ps, against 40 ps in the budget
+  derivation (``checks-8``).
 * The hand-off's Liberty views of ``rtr_top`` carry its pins, loads and limits but no timing
   arcs, because the core clock starts at the PLL inside the top and no clock enters at a port.
   Its LEF abstract has the M9 supply pins; the M8 straps stand in it as obstructions.
