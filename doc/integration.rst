@@ -435,21 +435,30 @@ They rest on the logic activity of the sustained workload and on the 1.5 mW take
    * - VDD
      - 1% partition, 2% top
      - 0.56%
-     - 1.81% (12.7 mV)
-     - ``port-route-4``, ``top-signoff-2``
+     - 10.0% (70 mV), missed
+     - ``port-route-4``, ``clean-signoff-2``
    * - VSS
      - 1% partition, 2% top
      - 0.55%
-     - 1.75% (12.2 mV)
-     - ``port-route-4``, ``top-signoff-2``
+     - 8.3% (58.3 mV), missed
+     - ``port-route-4``, ``clean-signoff-2``
+   * - VDD and VSS, the partitions at 0 W
+     -
+     -
+     - 1.81% and 1.75%
+     - ``top-signoff-2``
    * - VDDA
      - 2%
      -
      - 1.23% (8.6 mV at the PLL)
-     - ``top-signoff-2``
+     - ``clean-signoff-2``
 
-The worst VDD and VSS points lie in the spine, at about (145, 196) um and (161, 342) um
-(``top-signoff-2``). Partition and top together reach 2.37% of the 3% on VDD.
+The top's figures count each partition with the 67.2 mW of its own run, 538 of the top's 590 mW.
+The worst points are the partitions' own supply pins, ``u_port_nic0`` on VDD and ``u_port_xp`` on
+VSS: the drop solver sinks each partition's current at the middle of its M6 supply straps, which
+the top's M7 straps feed at four columns, and about 40 mV of the VDD figure lies on those straps.
+The spine's own cells read up to 2.3%. Until the top's upper grid carries the whole load, the
+static drop at the top is a miss, not a share that the chip's budget can take as given.
 
 SRAM timing view
 ================
@@ -536,13 +545,12 @@ misses.
    * - item
      - figure
      - run
-   * - skew of a port register in shift mode (sign-off's clocks check)
-     - 0.571 ns against 0.5 ns: the AXI divider, clocked at the root, ends scan chain 17 and
-       drives ``scan_out[17]``
-     - ``top-signoff-2``
-   * - the partition's whole run on the GDS handed over (sign-off's levels check)
-     - passes now (``port-signoff-7``); the top's whole run is to be repeated after it
-     - ``top-signoff-2``, ``port-signoff-7``
+   * - static IR drop on VDD (sign-off's ir check)
+     - 10.0% (70 mV at ``u_port_nic0``) against 2%, with the partitions' own power
+     - ``clean-signoff-2``
+   * - static IR drop on VSS (sign-off's ir check)
+     - 8.3% (58.3 mV at ``u_port_xp``) against 2%
+     - ``clean-signoff-2``
 
 The following are not misses of a check but are still open for the integrator:
 

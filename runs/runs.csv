@@ -90,3 +90,4 @@ risk-figures-2,both,"make risk-figures on top-eco-8 and port-route-5: every figu
 handoff-2,both,"make handoff and make handoff-check on top-eco-8 and port-route-5: every view present, pins, GDS, merge, SPEF, SDC, budgets and Liberty-against-flat checks pass",,,,,,,,top_closure.rst
 top-slack-17,rtr_top,"sign-off slack, electrical and clocks on top-eco-8 at -j 4: all pass (setup +9.4 ps at SS func, hold +5.0 ps at FF shift; clocks 10 of 10, the divider no longer a port register)",9.4,,5.0,,,,,top_closure.rst
 clean-signoff-1,both,"make signoff SIGNOFF_FLAGS=--record from a clean clone of commit 6938ce4: stopped after the partition's run (44 min), whose coverage compile the kernel killed for memory while the top's layout views and flat timing ran beside it in another tree; 26 checks passed; its figures were not carried over",,,,,,,,top_closure.rst
+clean-signoff-2,both,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of commit 6938ce4, alone (3 h 2 min): same final DEFs; rtr_port SIGNOFF PASS (27 checks, 37 min at -j 8); rtr_top SIGNOFF FAIL, 27 checks pass, ir fails with the partitions' own power (VDD 10.0%, VSS 8.3%, limit 2%; VDDA 1.23%); the project's checks all pass",9.4,,5.0,,0,6881.0,31038,top_closure.rst

@@ -418,3 +418,50 @@ partition's coverage compile for memory (20 GB resident) while the layout views,
 figures and the clocks check above ran beside it in the working tree; the partition's run
 ended in SIGNOFF FAIL with 26 checks passed, and ``make signoff`` stopped before the top's run.
 It was started again on a fresh clone with nothing else on the machine.
+
+Whole sign-off from a clean clone
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_PORT_CORES=8`` on a fresh clone of commit
+``6938ce4`` (``clean-signoff-2``), alone on the machine, rebuilt both levels to GDS, gave the
+same final DEFs as the working tree, and ran the partition's whole run at ``-j 8`` and then the
+top's at ``-j 4``, each with ``--record``. The partition ends in SIGNOFF PASS (27 checks, 37
+minutes)::
+
+    SIGNOFF PASS rtr_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The top passes every check but one, ``ir``::
+
+    PASS  power        4 of 4 items passed, 4091 s
+            note: each rtr_port counts with the 67.22 mW of its own run
+    FAIL  ir           1 of 3 items passed, 4501 s
+            fail drop/VDD: 9.9973 % (at most 2), 70 mV at u_port_nic0 (59.184, 58.473)
+            fail drop/VSS: 8.335 % (at most 2), 58.3 mV at u_port_xp (59.184, 421.545)
+    PASS  clocks       10 of 10 items passed, 5938 s
+
+The drop is new, and so is its load. With the partition's own run now on the same GDS, sign-off
+counts each partition with the 67.22 mW of that run, 538 mW of the top's 590 mW; ``top-signoff-2``,
+where that run was missing, took the partitions at 0 W and read 1.81% on 52 mW. The drop solver's
+current files show how the partitions' current reaches them: each partition takes its 96 mA
+through 84 vias from four M7 columns (15.6, 33.7, 31.5 and 15.2 mA), and all of it then flows
+along the partition's M6 pin straps to their middles, where the solver sinks a block's current;
+the strap segments next to the middle carry about 3 mA each, some 40 mV on the straps alone.
+The partition draws that current through its own M5 straps all along the straps, so this part
+is the solver's lumping of the block more than the layout. The rest is not: the spine's own cells
+read up to 2.3% (0.684 V at the die's north edge) on the top's M7 to M9 grid and 40 um bump
+array, which the earlier whole runs judged against the spine's load alone. A grid that carries the whole load
+(wider or denser M8 and M9 straps, which carry no signals, and more points under each bump) is
+the fix; it changes the floorplan stage and so the whole top flow, and it was not started in
+this session. Both items stand in ``signoff/pending``.
+
+The top's run took 2 hours 19 minutes and ended::
+
+    PASS  mutants      2 of 2 items passed, 7321 s
+    PASS  drc          3 of 3 items passed, 8315 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL rtr_top (not signed off): 27 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The project's checks that ``make signoff`` runs last all pass on the clone, with the figures of
+``checks-8``. The whole ``make signoff`` took 3 hours 2 minutes (10,896 s). Both runs wrote their
+figures to ``runs/signoff.csv``: the partition's equal those of ``port-signoff-7``; the top's power
+is now 595.7 mW, with the partitions.
