@@ -144,9 +144,12 @@ Supplies and bumps
 The bumps stand on a 40 um array from (20, 20) um, eight columns by twelve rows, with VDD and VSS
 alternating so that the site at (20, 20) carries VDD. The two VDD sites over the PLL keep-out, at
 (140, 60) and (180, 20) um, carry VDDA. The array therefore has 46 VDD, 48 VSS and 2 VDDA bumps.
-Each bump is taken as a 16 um pad joining every M9 strap of its net that it covers. The M9 straps
-are 1.6 um wide in VSS and VDD pairs every 16 um, in line with the PLL's ground pins, and the M8
-straps are 1.6 um wide in pairs every 20 um. The drop figures below assume these sites and pads,
+Each bump is taken as a 16 um pad joining every M9 strap of its net that it overlaps. The M9 straps
+are 1.6 um wide, in two sets of VSS and VDD pairs every 16 um: one in line with the PLL's ground
+pins and one 4 um east of it, so that the straps alternate in twos, 4 um apart. The M8 straps are
+1.6 um wide in pairs every 5.6 um. Over the middle of each partition's M6 supply pins an M7 pair
+stands with 0.096 um between its straps, besides the M7 pairs every 21.6 um. The ECO stage draws
+this grid on the routed layout. The drop figures below assume these sites and pads,
 so the chip's bump plan must keep them, and it must keep VDDA on its own two bumps, separate from
 VDD. The limit of 2% on VDDA allows about 1.3 ohm from the bumps to the PLL's pins.
 

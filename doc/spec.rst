@@ -714,10 +714,22 @@ and M9 straps from its two bumps, and the VDD straps are kept off the PLL and it
 The bumps stand on a 40 um array with VDD and VSS alternating, and the two VDD sites over the PLL
 keep-out carry VDDA. Each bump is modelled as a 16 um square pad that joins every M9 strap of its
 net that it covers, so the drop analysis feeds each such strap at points 2 um apart over the
-pad's height. Two straps lie under most pads, because the M9 pairs repeat every 16 um. The VSS
-and VDDA pads over the PLL land on M9 straps drawn over the PLL's own supply pins. A single feed
-point per bump overstates the drop, because the thin M9 straps then bring each bump's current
-together at one place.
+pad's height. The VSS and VDDA pads over the PLL land on M9 straps drawn over the PLL's own
+supply pins. A single feed point per bump overstates the drop, because the thin M9 straps then
+bring each bump's current together at one place.
+
+The partitions draw nine tenths of the top's power, and the drop analysis takes each partition's
+current at the middle of its M6 supply pins, so the top's grid is sized for that load rather than
+for the spine's. The floorplan draws M8 pairs every 20 um and one set of M9 pairs, which serve the
+spine alone; the ECO stage draws the grid again on the routed layout with its reinforcement. M8
+and M9 carry no signals and are then as dense as the rules allow for 1.6 um straps: M8 pairs
+every 5.6 um, and two sets of M9 pairs every 16 um, one in line with the PLL's ground pins and
+one 4 um from it, which puts two or three straps of its net under each pad. Over the middle of
+each partition's M6 pins stands an M7 pair whose straps are 0.096 um apart, so that the vias of
+both supplies lie within 0.05 um of the place where the partition's current is taken; the top
+routes no signal on M7 over the partitions. The other M7 pairs repeat every 21.6 um, as in the
+spine. Drawn after routing, the reinforcement leaves the closed placement, clock tree and
+routing as they are.
 
 The static IR-drop limit of 3% on VDD is shared between the levels, because their drops add: 1%
 inside a partition and 2% at the top. VDDA is held to 2%. Each SRAM is taken as 1.5 mW (48 in the

@@ -113,6 +113,13 @@ puts "ends to mend: [dict size [dict get $targets setup]] setup ([dict size [dic
 
 # edits, with the fillers out and the global routes following them
 remove_fillers
+
+# supply grid: a script of the level's own, named in ECO_GRID_TCL, draws it again on the routed
+# layout before any cell changes
+if {[info exists ::env(ECO_GRID_TCL)] && $::env(ECO_GRID_TCL) ne ""} {
+  source $::env(ECO_GRID_TCL)
+}
+
 global_route -start_incremental
 set originals {}
 foreach inst [$block getInsts] {

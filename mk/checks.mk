@@ -39,10 +39,10 @@ check_libs = $(foreach vt,LVT RVT SLVT,$(check_nldm)/asap7sc7p5t_AO_$(vt)_$(1)_n
 check_libs_slow := $(call check_libs,SS,ss)
 check_libs_fast := $(call check_libs,FF,ff)
 
-.PHONY: check-views-port check-views-top clock-insertion port-skew flat-timing scan-shift xprop checks \
+.PHONY: check-views-port check-views-top clock-insertion port-skew flat-timing scan-shift xprop checks power-sources \
   clock-insertion-case port-skew-case flat-timing-case scan-shift-case xprop-case checks-cases
 
-checks: clock-insertion port-skew flat-timing scan-shift xprop vt-mix-final-port vt-mix-final-top
+checks: clock-insertion port-skew flat-timing scan-shift xprop vt-mix-final-port vt-mix-final-top power-sources
 checks-cases: clock-insertion-case port-skew-case flat-timing-case scan-shift-case xprop-case
 
 # netlist and parasitics of one level, written again when its database or the script is newer

@@ -133,7 +133,7 @@ $(top_eco)/before.spef: $(top_results)/6_final.odb flow/eco_extract.tcl
 top_eco_outputs := $(top_eco_results)/6_eco.odb $(top_eco_results)/6_eco.sdc $(top_eco)/before.tsv
 
 $(top_eco_outputs) &: $(top_results)/6_final.odb $(top_eco)/before.spef $(top_eco)/paths.tsv flow/eco.tcl \
-  flow/eco_load.tcl $(TOP_BUILD)/settings/eco.mk constraints/rtr_top.func.sdc constraints/rtr_top.func_mode.sdc \
+  $(addprefix $(TOP_FLOW)/,grid_eco.tcl pdn.tcl pdn_keepout.tcl) flow/eco_load.tcl $(TOP_BUILD)/settings/eco.mk constraints/rtr_top.func.sdc constraints/rtr_top.func_mode.sdc \
   constraints/rtr_top.shift.sdc $(top_views)
 	rm -f $(top_eco_outputs)
 	mkdir -p $(top_eco_results)
@@ -243,3 +243,12 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 check-floorplan-top: $(TOP_BUILD)/placed.def
 	python3 scripts/check_floorplan.py top $(TOP_BUILD)/placed.def \
 	  $(foreach v,PORT_LEF PLL_LEF,$(if $($(v)),$(v)=$(abspath $($(v)))))
+
+# feed points of the drop analysis in the top's sign-off configuration, written from the bump
+# pads that the power grid script lists for the final layout; make checks compares them
+.PHONY: power-sources-top power-sources
+power-sources-top: $(TOP_BUILD)/final.def
+	python3 scripts/power_sources.py $(top_final_results)/bumps.txt signoff/rtr_top.toml
+
+power-sources: $(TOP_BUILD)/final.def
+	@python3 scripts/power_sources.py --check $(top_final_results)/bumps.txt signoff/rtr_top.toml

@@ -200,3 +200,7 @@ export ECO_SLEW_MARGIN =
 export ECO_SCAN_BYPASS = u_clkrst.axi_div$$_DFF_P_
 # Tie cell that holds the scan enable of such a register low.
 export ECO_SCAN_TIE = TIELOx1_ASAP7_75t_R
+# The supply grid is drawn again on the routed layout with its reinforcement over the partitions
+# (dense M8 and M9, an M7 pair over the middle of each partition's supply pins), which sign-off's
+# drop analysis needs once the partitions count with their own power; see grid_eco.tcl.
+export ECO_GRID_TCL = $(TOP_FLOW_DIR)/grid_eco.tcl

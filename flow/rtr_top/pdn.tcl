@@ -48,9 +48,23 @@ set m7_width 0.544
 set m7_pitch 21.6
 set m7_offset 3.584
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset -nets {VSS VDD}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 16.92 -nets {VSS VDD}
+# With TOP_GRID_REINFORCE set, as the ECO stage sets it on the routed layout, M8 and M9 are as
+# dense as the rules allow for 1.6 um straps, since they carry no signals: M8 pairs every 5.6 um
+# (1.2 um apart, where 1.0 is the least beside a wide strap), and a second set of M9 pairs 4 um
+# on from those in line with the pll's pins, so that a 16 um bump pad lands on two or three
+# straps of its net. The eight partitions draw nine tenths of the power through these layers.
+set reinforce [expr {[info exists ::env(TOP_GRID_REINFORCE)] && $::env(TOP_GRID_REINFORCE) eq "1"}]
+if {$reinforce} {
+  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 2.92 -nets {VSS VDD}
+} else {
+  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 16.92 -nets {VSS VDD}
+}
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
   -nets {VSS VDD}
+if {$reinforce} {
+  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing $m9_spacing -pitch $m9_pitch \
+    -offset [expr {fmod($m9_offset + $m9_pitch / 4, $m9_pitch)}] -nets {VSS VDD}
+}
 
 # link gaps: a pair of M7 straps in each
 # The gap rows reach the grid only through the gap's own M5 and M6 straps, so a gap that
@@ -84,6 +98,49 @@ dict for {side gap} $gaps {
     add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $offset \
       -number_of_straps 1 -nets {VSS VDD}
     puts [format "M7 pair in the %s link gap at %.3f um" $side [expr {$core_x + $offset}]]
+  }
+}
+
+# partitions, with TOP_GRID_REINFORCE: an M7 pair over the middle of each partition's M6 pins
+# A partition's current enters its M6 pins from the M7 straps above them and runs along the pins
+# to the cells. The spine's M7 pitch leaves four columns over a partition, with the middle of
+# the pins, where the drop analysis takes a partition's current, 11 um from the nearest. The pair
+# stands there with its two straps 0.096 um apart, so that each supply's vias come within
+# 0.05 um of the middle. The top routes no signal on M7 over the partitions.
+set middle_spacing 0.096
+set middle_columns {}
+foreach inst [$block getInsts] {
+  if {!$reinforce || [[$inst getMaster] getName] ne "rtr_port"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set middles {}
+  foreach net_name {VSS VDD} {
+    set x1 {}
+    set x2 {}
+    foreach mpin [[[$inst findITerm $net_name] getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M6"} {
+          lappend x1 [$shape xMin]
+          lappend x2 [$shape xMax]
+        }
+      }
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$x1] + [tcl::mathfunc::max {*}$x2]) / 2.0 / $dbu}]
+    if {[string match "*MY*" [$inst getOrient]] || [$inst getOrient] eq "R180"} {
+      set middle [expr {[$box xMax] / double($dbu) - $middle}]
+    } else {
+      set middle [expr {[$box xMin] / double($dbu) + $middle}]
+    }
+    lappend middles $middle
+  }
+  set middle [expr {([lindex $middles 0] + [lindex $middles 1]) / 2.0}]
+  set offset [expr {$middle - ($m7_width + $middle_spacing) / 2 - $core_x}]
+  if {[lsearch -exact $middle_columns [format %.3f $offset]] < 0} {
+    lappend middle_columns [format %.3f $offset]
+    add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $middle_spacing -pitch $m7_pitch \
+      -offset $offset -number_of_straps 1 -nets {VSS VDD}
+    puts [format "M7 pair over the middle of %s's pins at %.3f um" [$inst getName] $middle]
   }
 }
 

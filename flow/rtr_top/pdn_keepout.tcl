@@ -227,7 +227,10 @@ foreach pin [dict get $pll_pins VDDA] {
 }
 
 # bumps: 40 um array, VDD and VSS alternating, VDD sites over the pll keep-out carry VDDA
-# Each bump feeds the M9 straps of its net that lie under its 16 um pad.
+# Each bump feeds the M9 straps of its net that its 16 um pad overlaps. A line of bumps.txt is
+# one strap under one pad: the net, the layer, the middle in x of the strap's width under the
+# pad, and the span in y that the strap and the pad share; the sign-off configuration's feed
+# points are written from it.
 set bump_pitch 40.0
 set pad_half 8.0
 set die [$block getDieArea]
@@ -257,9 +260,12 @@ for {set column 0} {(0.5 + $column) * $bump_pitch < [$die xMax] / double($dbu)} 
     set points 0
     foreach shape $shapes {
       lassign $shape sx1 sy1 sx2 sy2
-      set sx [expr {($sx1 + $sx2) / 2.0 / $dbu}]
-      if {abs($sx - $x) <= $pad_half && $sy1 <= $yd && $sy2 >= $yd} {
-        puts $feeds [format "%s M9 %.3f %.3f" $net_name $sx $y]
+      set ox1 [expr {max($sx1 / double($dbu), $x - $pad_half)}]
+      set ox2 [expr {min($sx2 / double($dbu), $x + $pad_half)}]
+      if {$ox1 < $ox2 && $sy1 <= $yd && $sy2 >= $yd} {
+        set oy1 [expr {max($sy1 / double($dbu), $y - $pad_half)}]
+        set oy2 [expr {min($sy2 / double($dbu), $y + $pad_half)}]
+        puts $feeds [format "%s M9 %.3f %.3f %.3f" $net_name [expr {($ox1 + $ox2) / 2.0}] $oy1 $oy2]
         incr points
       }
     }
