@@ -10,9 +10,10 @@ registers are specified in the interface document, and the floorplan and clockin
 the specification.
 
 Figures measured on a layout name the run that made them. They are read on the layouts that are
-handed over: the top of ``top-eco-8`` (the ECO of ``top-route-27``, with the AXI divider out of
-its scan chain) and the partition of
-``port-route-5``.
+handed over: the top of ``top-eco-9`` (the ECO of ``top-route-27``, with the AXI divider out of
+its scan chain and the supply grid drawn again with its reinforcement) and the partition of
+``port-route-5``. The timing figures named ``checks-8`` were read on ``top-eco-8``, whose signal
+wiring ``top-eco-9`` keeps; only the supply grid differs.
 
 Outline and placement
 =====================
@@ -435,33 +436,39 @@ They rest on the logic activity of the sustained workload and on the 1.5 mW take
      - partition
      - top
      - run
-   * - VDD
+   * - VDD, floorplan's grid
      - 1% partition, 2% top
      - 0.56%
      - 10.0% (70 mV), missed
      - ``port-route-4``, ``clean-signoff-2``
-   * - VSS
+   * - VSS, floorplan's grid
      - 1% partition, 2% top
      - 0.55%
      - 8.3% (58.3 mV), missed
      - ``port-route-4``, ``clean-signoff-2``
-   * - VDD and VSS, the partitions at 0 W
+   * - VDD and VSS, reinforced grid, open solver outside sign-off
+     - 1% partition, 2% top
+     -
+     - 1.47% and 1.59%
+     - ``grid-try-2``
+   * - VDD and VSS, reinforced grid, the partitions at 0 W
      -
      -
-     - 1.81% and 1.75%
-     - ``top-signoff-2``
+     - 1.17% and 1.45%
+     - ``clean-signoff-3``
    * - VDDA
      - 2%
      -
      - 1.23% (8.6 mV at the PLL)
-     - ``clean-signoff-2``
+     - ``clean-signoff-3``
 
-The top's figures count each partition with the 67.2 mW of its own run, 538 of the top's 590 mW.
-The worst points are the partitions' own supply pins, ``u_port_nic0`` on VDD and ``u_port_xp`` on
-VSS: the drop solver sinks each partition's current at the middle of its M6 supply straps, which
-the top's M7 straps feed at four columns, and about 40 mV of the VDD figure lies on those straps.
-The spine's own cells read up to 2.3%. Until the top's upper grid carries the whole load, the
-static drop at the top is a miss, not a share that the chip's budget can take as given.
+The top's figures count each partition with the 67.2 mW of its own run, 538 of the top's 590 mW,
+where that run is present. The drop solver takes each partition's current at the middle of its M6
+supply pins; on the floorplan's grid, whose nearest M7 columns stood 11 um from that middle, the
+worst points were those pins (``u_port_nic0`` on VDD, ``u_port_xp`` on VSS). The grid that is
+handed over is the reinforced one that the ECO stage draws (section Supplies and bumps): an M7
+pair over each partition's middle, dense M8 and a second set of M9 straps. Its sign-off figure
+with the partitions' power is not yet recorded; until it is, the top's share of the drop is open.
 
 SRAM timing view
 ================
@@ -548,12 +555,14 @@ misses.
    * - item
      - figure
      - run
-   * - static IR drop on VDD (sign-off's ir check)
-     - 10.0% (70 mV at ``u_port_nic0``) against 2%, with the partitions' own power
-     - ``clean-signoff-2``
-   * - static IR drop on VSS (sign-off's ir check)
-     - 8.3% (58.3 mV at ``u_port_xp``) against 2%
-     - ``clean-signoff-2``
+   * - the top's sign-off on the reinforced grid with the partition's run in place
+     - not recorded; the whole run without it failed ``levels`` only, and read the drop with the
+       partitions at 0 W (VDD 1.17%, VSS 1.45%)
+     - ``clean-signoff-3``
+   * - static IR drop with the partitions' power on the reinforced grid
+     - 1.47% on VDD, 1.59% on VSS by the open solver outside sign-off; 10.0% and 8.3% by
+       sign-off on the floorplan's grid
+     - ``grid-try-2``, ``clean-signoff-2``
 
 The following are not misses of a check but are still open for the integrator:
 

@@ -20,7 +20,7 @@ cases:
 	$(PYTHON) model/rtr_model.py cases tests/cases
 
 test-model:
-	$(PYTHON) -m pytest -q tests/test_model.py tests/test_eco_paths.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_eco_paths.py tests/test_power_sources.py
 
 $(TB_BUILD)/files.f: $(TB_RTL) $(TB_SOURCES) $(MAKEFILE_LIST)
 	mkdir -p $(TB_BUILD)

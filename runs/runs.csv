@@ -91,3 +91,12 @@ handoff-2,both,"make handoff and make handoff-check on top-eco-8 and port-route-
 top-slack-17,rtr_top,"sign-off slack, electrical and clocks on top-eco-8 at -j 4: all pass (setup +9.4 ps at SS func, hold +5.0 ps at FF shift; clocks 10 of 10, the divider no longer a port register)",9.4,,5.0,,,,,top_closure.rst
 clean-signoff-1,both,"make signoff SIGNOFF_FLAGS=--record from a clean clone of commit 6938ce4: stopped after the partition's run (44 min), whose coverage compile the kernel killed for memory while the top's layout views and flat timing ran beside it in another tree; 26 checks passed; its figures were not carried over",,,,,,,,top_closure.rst
 clean-signoff-2,both,"make signoff SIGNOFF_FLAGS=--record from a fresh clone of commit 6938ce4, alone (3 h 2 min): same final DEFs; rtr_port SIGNOFF PASS (27 checks, 37 min at -j 8); rtr_top SIGNOFF FAIL, 27 checks pass, ir fails with the partitions' own power (VDD 10.0%, VSS 8.3%, limit 2%; VDDA 1.23%); the project's checks all pass",9.4,,5.0,,0,6881.0,31038,top_closure.rst
+grid-try-1,rtr_top,"open drop solver on the placed layout with dense M8 and M9 and an M7 pair (0.544 um apart) over each partition's middle, powers of clean-signoff-2: VDD 1.95%, VSS 1.99%",,,,,,,,top_grid.rst
+grid-try-2,rtr_top,"as grid-try-1 with the middle pair's straps 0.096 um apart: VDD 1.47%, VSS 1.59%",,,,,,,,top_grid.rst
+grid-try-3,rtr_top,"as grid-try-2 with the second M9 set 5.36 um from the first: VDD 1.75%, VSS 1.98%",,,,,,,,top_grid.rst
+grid-try-4,rtr_top,"as grid-try-2 with M8 pairs every 20 um: VDD 3.55%, VSS 3.48%",,,,,,,,top_grid.rst
+top-route-29,rtr_top,"whole top flow with the grid of grid-try-2 drawn at the floorplan: crossbar NIC1 to X- at -57.1 ps in the flow's report",-57.1,-7737.5,,,,6837.4,71881,top_grid.rst
+top-route-30,rtr_top,"as top-route-29 with M8 pairs every 20 um: -52.8 ps",-52.8,-5181.1,,,,6970.0,73871,top_grid.rst
+top-eco-9,rtr_top,"ECO of top-route-27 as top-eco-8, with the supply grid drawn again with the grid of grid-try-2 (grid_eco.tcl); routing and layout check clean; open drop solver VDD 1.47%, VSS 1.59%",5.3,0.0,,,0,7272.4,75537,top_grid.rst
+top-slack-18,rtr_top,"sign-off slack, electrical, grid and macros on top-eco-9 at -j 6: pass (setup +8.9 ps at SS func, hold +5.3 ps at FF shift); routing and antenna stopped unfinished",8.9,,5.3,,,,,top_grid.rst
+clean-signoff-3,both,"make signoff SIGNOFF_FLAGS=--record from a clean clone of commit 94d95a8: same final DEFs; rtr_port ERROR (gatesim compile killed for memory beside the top's flow); rtr_top alone by hand (2 h 6 min): 27 pass, levels fails for want of the partition's run, ir passes with the partitions at 0 W (VDD 1.17%, VSS 1.45%)",8.9,,5.3,,,,,top_grid.rst
