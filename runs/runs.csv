@@ -100,3 +100,4 @@ top-route-30,rtr_top,"as top-route-29 with M8 pairs every 20 um: -52.8 ps",-52.8
 top-eco-9,rtr_top,"ECO of top-route-27 as top-eco-8, with the supply grid drawn again with the grid of grid-try-2 (grid_eco.tcl); routing and layout check clean; open drop solver VDD 1.47%, VSS 1.59%",5.3,0.0,,,0,7272.4,75537,top_grid.rst
 top-slack-18,rtr_top,"sign-off slack, electrical, grid and macros on top-eco-9 at -j 6: pass (setup +8.9 ps at SS func, hold +5.3 ps at FF shift); routing and antenna stopped unfinished",8.9,,5.3,,,,,top_grid.rst
 clean-signoff-3,both,"make signoff SIGNOFF_FLAGS=--record from a clean clone of commit 94d95a8: same final DEFs; rtr_port ERROR (gatesim compile killed for memory beside the top's flow); rtr_top alone by hand (2 h 6 min): 27 pass, levels fails for want of the partition's run, ir passes with the partitions at 0 W (VDD 1.17%, VSS 1.45%)",8.9,,5.3,,,,,top_grid.rst
+handoff-4,both,"make handoff and handoff-check on top-eco-9 and port-route-5: every view present and every check passes; flat timing in the hand-off +5.3 ps setup (slow func), +11.1 ps hold (fast func), boundary hold +0.8 ps (fast shift)",5.3,,11.1,,,,,top_grid.rst

@@ -128,3 +128,15 @@ With no run of the partition in the clone, sign-off counted the partitions at no
 for the top), so its drop figures there (VDD 1.17%, VSS 1.45%, VDDA 1.23%) are the spine's alone
 and do not judge the grid against the partitions' load. Setup was +8.9 ps and hold +5.3 ps, as in
 ``top-slack-18``; DRC and LVS pass on the reinforced grid.
+
+Hand-off on the reinforced grid
+-------------------------------
+
+``make handoff`` on ``top-eco-9`` and ``port-route-5`` (run ``handoff-4``, 2 minutes) wrote every
+view again, and its check passed; among its lines::
+
+    PASS pins of rtr_top: 5556 signal pins and supplies VDD, VDDA, VSS agree in LEF, netlist and Liberty
+    PASS GDS of rtr_top: die, pin shapes and labels match rtr_top.lef, every cell present
+    PASS flat-timing: worst setup 5.3 ps (slow func), worst hold 11.1 ps (fast func)
+
+Flat timing across both levels lost 1.5 ps of setup to the denser M8 (+6.8 ps in ``checks-8``).
