@@ -101,3 +101,4 @@ top-eco-9,rtr_top,"ECO of top-route-27 as top-eco-8, with the supply grid drawn 
 top-slack-18,rtr_top,"sign-off slack, electrical, grid and macros on top-eco-9 at -j 6: pass (setup +8.9 ps at SS func, hold +5.3 ps at FF shift); routing and antenna stopped unfinished",8.9,,5.3,,,,,top_grid.rst
 clean-signoff-3,both,"make signoff SIGNOFF_FLAGS=--record from a clean clone of commit 94d95a8: same final DEFs; rtr_port ERROR (gatesim compile killed for memory beside the top's flow); rtr_top alone by hand (2 h 6 min): 27 pass, levels fails for want of the partition's run, ir passes with the partitions at 0 W (VDD 1.17%, VSS 1.45%)",8.9,,5.3,,,,,top_grid.rst
 handoff-4,both,"make handoff and handoff-check on top-eco-9 and port-route-5: every view present and every check passes; flat timing in the hand-off +5.3 ps setup (slow func), +11.1 ps hold (fast func), boundary hold +0.8 ps (fast shift)",5.3,,11.1,,,,,top_grid.rst
+top-signoff-3,rtr_top,"whole top run again in the clone of clean-signoff-3 with the partition's run of clean-signoff-2 copied in: the partition's GDS of the two clones differs in 1,452 bytes of header dates (same layout by KLayout's comparison), so sign-off did not take that run; power and ir again with the partitions at 0 W (VDD 1.17%, VSS 1.45%); stopped after 72 minutes with 20 checks passed",,,,,,,,top_grid.rst

@@ -129,6 +129,15 @@ for the top), so its drop figures there (VDD 1.17%, VSS 1.45%, VDDA 1.23%) are t
 and do not judge the grid against the partitions' load. Setup was +8.9 ps and hold +5.3 ps, as in
 ``top-slack-18``; DRC and LVS pass on the reinforced grid.
 
+A second whole run of the top in the same clone (``top-signoff-3``) had the partition's run of
+``clean-signoff-2`` copied in, since the partition's DEF, netlist, constraints and RTL are the
+same. Sign-off did not take it: the partition's GDS of the two clones differs in 1,452 bytes, the
+dates in the records' headers, though KLayout compares the two layouts equal, and a block's run
+counts only on the same file. Its power and drop checks again counted the partitions at no power
+(VDD 1.17%, VSS 1.45%), and the run was stopped after 72 minutes with 20 checks passed, to give
+the machine to CI. A run of the partition in the same tree, alone, then the top's, alone, takes
+about three hours, which this session had no longer left.
+
 Hand-off on the reinforced grid
 -------------------------------
 
