@@ -30,11 +30,11 @@ rtr_top,core_area_um2,151812
 rtr_top,die_area_um2,153600
 rtr_top,excepted_endpoints,2187
 rtr_top,exceptions,16
-rtr_top,hold_slack_ns,0.00497
+rtr_top,hold_slack_ns,0.005264
 rtr_top,max_delays_ns,0.8
 rtr_top,period_ns,6.4
-rtr_top,power_mw,595.709
-rtr_top,setup_slack_ns,0.009429
+rtr_top,power_mw,58.0542
+rtr_top,setup_slack_ns,0.008856
 rtr_top,synth_cells,31038
 rtr_top,timed_endpoints,27613
 rtr_top,wire_length_um,1.84115e+06

@@ -127,7 +127,9 @@ alone on the machine, at ``-j 4`` with ``--record``. It took 2 hours 6 minutes a
 With no run of the partition in the clone, sign-off counted the partitions at no power (58.1 mW
 for the top), so its drop figures there (VDD 1.17%, VSS 1.45%, VDDA 1.23%) are the spine's alone
 and do not judge the grid against the partitions' load. Setup was +8.9 ps and hold +5.3 ps, as in
-``top-slack-18``; DRC and LVS pass on the reinforced grid.
+``top-slack-18``; DRC and LVS pass on the reinforced grid. With ``--record`` the run wrote the
+top's figures to ``runs/signoff.csv``, the power among them at 58.1 mW, which leaves the
+partitions out; the partition's figures there are still those of ``clean-signoff-2``.
 
 A second whole run of the top in the same clone (``top-signoff-3``) had the partition's run of
 ``clean-signoff-2`` copied in, since the partition's DEF, netlist, constraints and RTL are the
