@@ -102,3 +102,4 @@ top-slack-18,rtr_top,"sign-off slack, electrical, grid and macros on top-eco-9 a
 clean-signoff-3,both,"make signoff SIGNOFF_FLAGS=--record from a clean clone of commit 94d95a8: same final DEFs; rtr_port ERROR (gatesim compile killed for memory beside the top's flow); rtr_top alone by hand (2 h 6 min): 27 pass, levels fails for want of the partition's run, ir passes with the partitions at 0 W (VDD 1.17%, VSS 1.45%)",8.9,,5.3,,,,,top_grid.rst
 handoff-4,both,"make handoff and handoff-check on top-eco-9 and port-route-5: every view present and every check passes; flat timing in the hand-off +5.3 ps setup (slow func), +11.1 ps hold (fast func), boundary hold +0.8 ps (fast shift)",5.3,,11.1,,,,,top_grid.rst
 top-signoff-3,rtr_top,"whole top run again in the clone of clean-signoff-3 with the partition's run of clean-signoff-2 copied in: the partition's GDS of the two clones differs in 1,452 bytes of header dates (same layout by KLayout's comparison), so sign-off did not take that run; power and ir again with the partitions at 0 W (VDD 1.17%, VSS 1.45%); stopped after 72 minutes with 20 checks passed",,,,,,,,top_grid.rst
+ci-trial-3,both,"CI (.ci/run, empty HOME) from a clean clone of commit 7e80590, alone: 25 passed, 0 failed in 61 minutes; its checks on top-eco-9: insertion 645.3 ps max, 572.6 ps mean; port-register skew 88.3 ps SS, 22.6 ps FF; flat +5.3 ps setup, +11.1 ps hold; scan shift 58397 flops in 18 chains",5.3,,11.1,,,,,top_grid.rst

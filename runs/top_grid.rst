@@ -151,3 +151,18 @@ view again, and its check passed; among its lines::
     PASS flat-timing: worst setup 5.3 ps (slow func), worst hold 11.1 ps (fast func)
 
 Flat timing across both levels lost 1.5 ps of setup to the denser M8 (+6.8 ps in ``checks-8``).
+
+CI on the reinforced grid
+-------------------------
+
+``.ci/run`` with an empty ``HOME`` in a clean clone of commit ``7e80590``, alone on the machine
+(run ``ci-trial-3``), took 61 minutes and ended ``25 passed, 0 failed, 0 skipped``. Its project
+checks on ``top-eco-9``::
+
+    PASS clock-insertion: max 645.3 ps, min 46.5 ps, mean 572.6 ps over 58498 sinks (limit 650 ps, slow)
+    PASS port-skew: worst spread 88.3 ps (slow) of 2 corners, limit 120 ps
+    PASS flat-timing: worst setup 5.3 ps (slow func), worst hold 11.1 ps (fast func)
+    PASS scan-shift: every chain of both levels
+
+The denser M8 over the clock's M7 wires took the worst insertion from 643.2 to 645.3 ps, 4.7 ps
+under the cap.
