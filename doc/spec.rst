@@ -135,8 +135,9 @@ Reset structure
 ``rst_core_n`` and ``rst_axi_n`` enter two-flop synchronizers (``rtr_sync_rst``) in ``u_clkrst``.
 The core synchronizer is cleared by ``rst_core_n`` and also by a low ``LOCK``. These are the only
 flops with an asynchronous clear, and they stay outside the scan chains, because the kit's scan
-flops have no reset pin. ``LOCK`` itself reaches the core domain through a two-flop synchronizer
-(``rtr_sync``). All other flops are reset synchronously.
+flops have no reset pin. ``LOCK`` is read by the registers through a two-flop synchronizer on the
+AXI clock (``u_sync_lock``), which no reset clears, so the first read after an AXI reset already
+shows the lock. All other flops are reset synchronously.
 
 The core reset is stretched so that it ends 16 cycles after the synchronized reset and lock are
 both inactive. The stretch counter drives one reset register placed at each partition row and one
@@ -261,9 +262,11 @@ favoured and the others follow in a fixed order. Here the lower port number wins
 the lower VC number.
 
 The time in the router is measured with a 17-bit cycle counter, and each head record keeps its
-birth cycle (the arrival cycle less age_in). The age is exact, saturating at 65,535, while age_in
-plus the time spent in the router stays below 131,072 cycles. A head that waits longer behind
-another packet of its VC can show a smaller age than it should. This is a known limitation.
+birth cycle (the arrival cycle less age_in). The difference to the birth cycle wraps after 131,072
+cycles, so each record also has an old bit. One record of every VC is checked in each cycle, in
+turn, and its old bit is set once the top five bits of the difference show an age of 65,536 or
+more. A record is checked every ``ALLOW`` cycles (16) and that state lasts for at least 57,000 cycles, so the
+bit is set before the difference wraps. A head whose record is old leaves with age 65,535.
 
 Pipeline and latency
 ====================
@@ -369,9 +372,16 @@ A port learns the outcome of its request of cycle c in cycle c+2. A request is l
 valid, was not dropped and was not granted. The allocator drops the port's request of cycle c+1
 when the request of cycle c was lost, and a dropped request is not a loss, so a drop never leads
 to another drop. On a loss seen in cycle c+2 the port restores all VCs to their committed state,
-which undoes the requests of c and c+1, and selects again in the same cycle. For that one selection
-it passes over the VCs whose front flit goes to the output of the lost request, so a refused output
-does not hold up the port's other VCs. The flits of a VC cannot overtake one another.
+which undoes the requests of c and c+1, and selects again in the same cycle.
+
+A refused output must not hold up the port's other VCs, so each port keeps a pass-over set of
+outputs. A loss adds the lost request's output to it, and every selection passes over the VCs
+whose front flit goes to an output in the set, the replay after the loss included. The set is
+cleared 16 cycles (``PASS_HOLD``) after the last loss that added to it, and at once when a
+selection finds no VC left, so a port with nothing else to send tries the refused outputs again in
+the next cycle. With front flits for k refused outputs a port learns them one loss at a time, two
+cycles each, and then keeps the other outputs busy. A refused output is tried again at the latest
+17 cycles after the port's last loss. The flits of a VC cannot overtake one another.
 
 Arbitration
 -----------
@@ -382,9 +392,10 @@ and its credit view is at least 1. The credit view in cycle t is the report ``cr
 t-1 less the grants to (o, v) in cycles t-1 to t-4. A request for output o can be granted when:
 
 * for a head, ``cr_ready[o]`` is high and some VC of a class that the head may take is free,
-* for a body or tail, ``cr_ready[o]`` is high and the credit view of the bound VC is at least 1,
-  or ``cr_ready[o]`` is low, in which case the flit needs no credit because the output stage
-  discards it.
+* for a body or tail, ``cr_ready[o]`` is high and the credit view of the bound VC is at least 1.
+
+While ``cr_ready[o]`` is low nothing is granted for o. The rest of a packet that the output stage
+has cut is granted once ready is back, and the output stage discards it without using a credit.
 
 Each output is granted to the grantable, not dropped request that is older than all other such
 requests for it, and equal ages go to the lower port number. The eight request ages are compared in
@@ -476,12 +487,24 @@ sent, tail not yet sent) is marked cut. The edge detector's previous value reset
 that is already high when the reset ends loads nothing. The partner lowers its ready when it sees
 ``tx_active`` low, so the allowance is loaded on the next rising edge.
 
-A flit from ``xi`` is sent when the ready level is high, its VC is not cut and its counter is above
-zero, and the counter then decreases by one. Otherwise the flit is discarded. A discarded flit that
-is not a tail marks its VC cut, and a tail clears the cut. A head or body that is sent marks its VC
-open and a tail clears it. A credit pulse adds one to its counter, which stops at ``ALLOW``, and
-the pulses that are counted are given in the interface document.
-``cr_ready`` is the registered ready level as the output stage uses it.
+The flit in front is the oldest flit of the hold queue, or the flit from ``xi`` when the queue is
+empty. It is sent when the ready level is high, its VC is not cut and its counter is above zero,
+and the counter then decreases by one. It is discarded when its VC is cut, or when the ready level
+is low and its VC is open. A discarded flit that is not a tail marks its VC cut, and a tail clears
+the cut. Any other flit in front waits in the queue, and a flit from ``xi`` that meets a non-empty
+queue joins it behind the others. A head or body that is sent marks its VC open and a tail clears
+it. A credit pulse adds one to its counter, which stops at ``ALLOW``, and the pulses that are
+counted are given in the interface document.
+
+The hold queue keeps the flits that the allocator granted before it saw ready fall. A grant in
+cycle A reaches the output stage in A+3, so the grants of the three cycles before ``cr_ready``
+falls meet ready low, and the queue has three entries. Flits of packets already started are
+discarded, and those of packets not yet started wait and leave first after the allowance is
+loaded, in the order in which they were granted. A held head's age field counts up in each cycle
+that it waits, saturating at 65,535. ``cr_ready`` is the registered ready level, held low while
+the queue holds a flit and in the cycle after it empties, so no new grant meets a held flit and
+the allocator's credit view already includes every flit sent from the queue. With the queue empty
+the path and its timing are those of a flit sent straight from ``xi``.
 
 Credits upstream
 ----------------
@@ -531,7 +554,8 @@ routing stays in dimension order and the signal only throttles the NICs.
 16-bit counter, saturating at 65,535, is cleared in any cycle in which the sum is at or below
 ``STARVE_HI`` and counts up otherwise. The throttle turns on at the end of a cycle in which the sum
 is above ``STARVE_HI`` and the counter already holds ``STARVE_CYCLES`` or more. It turns off, and
-the counter is cleared, at the end of a cycle in which the sum is below ``STARVE_LO``. While the
+the counter is cleared, at the end of a cycle in which the sum is below ``STARVE_LO``. When both
+conditions hold, the throttle turns off. While the
 throttle is on, both NIC partitions get ``throttle`` high in the cycles in which a free-running
 4-bit cycle count is below ``STARVE_SHARE``, so a share of 0, 4, 8, 12 or 15 masks 0, 1/4, 1/2,
 3/4 or 15/16 of the cycles. A masked cycle raises no request, so it is neither a loss nor a drop.

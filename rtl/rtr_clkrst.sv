@@ -108,9 +108,11 @@ module rtr_clkrst (
   assign rst_axi_sync_n = axi_sync_n | test_mode;
 
   // lock status
+  // The synchronizer has no reset, so the first read after an AXI reset already shows the
+  // lock. The AXI clock stops with the PLL, so a reset would give the only low value read.
   rtr_sync u_sync_lock (
     .clk   (clk_axi),
-    .rst_n (rst_axi_sync_n),
+    .rst_n (1'b1),
     .d     (pll_lock),
     .q     (pll_locked)
   );

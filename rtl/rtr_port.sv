@@ -137,6 +137,8 @@ module rtr_port
   logic [NUM_VC*REC_W-1:0]    comm_hp;
   logic [NUM_VC*REC_BITS-1:0] spec_rec;
   logic [NUM_VC*REC_BITS-1:0] comm_rec;
+  logic [NUM_VC-1:0]          spec_old;
+  logic [NUM_VC-1:0]          comm_old;
   logic [NUM_VC*REC_W-1:0]    rec_wp;
   logic [NUM_VC-1:0]          grant_vc;
   logic [PTR_W-1:0]         grant_entry;
@@ -153,6 +155,7 @@ module rtr_port
     .rec_out     (rec_out),
     .rec_class   (rec_class),
     .rec_birth   (rec_birth),
+    .cycle       (cycle),
     .alloc_ok    (alloc_ok),
     .alloc_entry (alloc_entry),
     .free_valid  (gnt_valid),
@@ -165,6 +168,8 @@ module rtr_port
     .comm_hp     (comm_hp),
     .spec_rec    (spec_rec),
     .comm_rec    (comm_rec),
+    .spec_old    (spec_old),
+    .comm_old    (comm_old),
     .rec_wp      (rec_wp),
     .buf_empty   (buf_empty),
     .occ_avg     (occ_avg)
@@ -200,6 +205,8 @@ module rtr_port
     .comm_hp      (comm_hp),
     .spec_rec     (spec_rec),
     .comm_rec     (comm_rec),
+    .spec_old     (spec_old),
+    .comm_old     (comm_old),
     .cycle        (cycle),
     .req_valid    (req_valid),
     .req_out      (req_out),

@@ -13,6 +13,7 @@ module rtr_port_buf
   input  logic [2:0]                 rec_out,
   input  logic [1:0]                 rec_class,
   input  logic [BIRTH_W-1:0]         rec_birth,
+  input  logic [BIRTH_W-1:0]         cycle,
   output logic                       alloc_ok,
   output logic [PTR_W-1:0]         alloc_entry,
 
@@ -27,6 +28,8 @@ module rtr_port_buf
   input  logic [NUM_VC*REC_W-1:0]    comm_hp,
   output logic [NUM_VC*REC_BITS-1:0] spec_rec,
   output logic [NUM_VC*REC_BITS-1:0] comm_rec,
+  output logic [NUM_VC-1:0]          spec_old,
+  output logic [NUM_VC-1:0]          comm_old,
   output logic [NUM_VC*REC_W-1:0]    rec_wp,
 
   output logic                       buf_empty,
@@ -135,9 +138,39 @@ module rtr_port_buf
   logic [REC_BITS-1:0] rec [NUM_VC][ALLOW];
   logic [REC_W-1:0]    rec_ptr [NUM_VC];
 
+  // record sweep for old packets
+  // The birth cycle wraps, so a record that waits long enough would show a small age again.
+  // One record of each vc is checked per cycle and marked old once its age has reached 65,536,
+  // which the top five bits of the difference show for at least 57,000 cycles.
+  localparam int GAP_W = 5;
+
+  logic [REC_W-1:0] sweep;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep <= '0;
+    end else begin
+      sweep <= (sweep == REC_W'(ALLOW - 1)) ? '0 : sweep + 1'b1;
+    end
+  end
+
   for (genvar v = 0; v < NUM_VC; v++) begin : g_rec
     logic [REC_W-1:0] hp_spec;
     logic [REC_W-1:0] hp_comm;
+    logic [ALLOW-1:0] old;
+    logic [GAP_W-1:0] gap;
+
+    assign gap = cycle[BIRTH_W-1 -: GAP_W] - rec[v][sweep][BIRTH_W-1 -: GAP_W];
+
+    // a record written in the cycle it is checked is new
+    always_ff @(posedge clk) begin
+      if (gap > GAP_W'(16)) begin
+        old[sweep] <= 1'b1;
+      end
+      if (rec_we && wr_vc[v]) begin
+        old[rec_ptr[v]] <= 1'b0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -157,6 +190,8 @@ module rtr_port_buf
     assign hp_comm = comm_hp[REC_W*v +: REC_W];
     assign spec_rec[REC_BITS*v +: REC_BITS] = (32'(hp_spec) < ALLOW) ? rec[v][hp_spec] : '0;
     assign comm_rec[REC_BITS*v +: REC_BITS] = (32'(hp_comm) < ALLOW) ? rec[v][hp_comm] : '0;
+    assign spec_old[v] = (32'(hp_spec) < ALLOW) && old[hp_spec];
+    assign comm_old[v] = (32'(hp_comm) < ALLOW) && old[hp_comm];
     assign rec_wp[REC_W*v +: REC_W] = rec_ptr[v];
   end
 

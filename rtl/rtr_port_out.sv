@@ -78,7 +78,6 @@ module rtr_port_out
 
   always_ff @(posedge clk) begin
     ready <= tx_ready;
-    cr_ready <= tx_ready;
   end
 
   // a level already high when the reset ends must not load the allowance
@@ -97,8 +96,48 @@ module rtr_port_out
   assign ready_rise = ready && !ready_prev;
   assign ready_fall = !ready && ready_prev;
 
+  // hold queue
+  // Flits granted in the three cycles before the allocator sees ready low arrive while it is
+  // low. Those of packets not yet started wait here and leave first once the allowance is
+  // loaded. The allocator sees ready low until the queue has been empty for a cycle, so no
+  // new flit meets a held one and its credit view includes every flit sent from the queue.
+  localparam int HOLD = 3;
+  localparam int HOLD_W = $clog2(HOLD + 1);
+  localparam int ITEM_W = FLIT_W + 6;
+
+  // a head's age counts the cycles it waits here
+  function automatic logic [ITEM_W-1:0] aged(input logic [ITEM_W-1:0] item);
+    logic [AGE_W-1:0] age;
+    age = item[AGE_LSB +: AGE_W];
+    if (item[ITEM_W-1] && !(&age)) begin
+      item[AGE_LSB +: AGE_W] = age + 1'b1;
+    end
+    return item;
+  endfunction
+
+  logic [ITEM_W-1:0] queue [HOLD];
+  logic [HOLD_W-1:0] held;
+  logic [HOLD_W-1:0] held_next;
+  logic [HOLD_W-1:0] slot;
+  logic              from_queue;
+  logic              pop;
+  logic              push;
+
+  logic              cand_valid;
+  logic              cand_head;
+  logic              cand_tail;
+  logic              cand_poison;
+  logic [2:0]        cand_ovc;
+  logic [FLIT_W-1:0] cand_flit;
+
+  assign from_queue = held != '0;
+  assign cand_valid = from_queue || in_valid;
+  assign {cand_head, cand_tail, cand_poison, cand_ovc, cand_flit} =
+    from_queue ? queue[0] : {in_head, in_tail, in_poison, in_ovc, in_flit};
+
   // per output vc: credits, open packet, cut packet
   logic [NUM_VC-1:0] send;
+  logic [NUM_VC-1:0] discard;
 
   for (genvar v = 0; v < NUM_VC; v++) begin : g_vc
     logic [CRED_W-1:0] count;
@@ -107,11 +146,11 @@ module rtr_port_out
     logic              open;
     logic              cut;
     logic              hit;
-    logic              drop;
 
-    assign hit = in_valid && (in_ovc == 3'(v));
+    // a flit of a cut packet, or of an open one when ready is low, is discarded
+    assign hit = cand_valid && (cand_ovc == 3'(v));
     assign send[v] = hit && ready && !cut && (count != '0);
-    assign drop = hit && !send[v];
+    assign discard[v] = hit && (cut || (!ready && open));
     assign count_sum = count + (CRED_W+1)'(credit[v]) - (CRED_W+1)'(send[v]);
 
     always_comb begin
@@ -136,12 +175,12 @@ module rtr_port_out
         count <= count_next;
         cr_count[3*v +: 3] <= (count_next > CRED_W'(7)) ? 3'd7 : count_next[2:0];
         if (send[v]) begin
-          open <= !in_tail;
-        end else if (ready_fall || drop) begin
+          open <= !cand_tail;
+        end else if (ready_fall || discard[v]) begin
           open <= 1'b0;
         end
-        if (drop) begin
-          cut <= !in_tail;
+        if (discard[v]) begin
+          cut <= !cand_tail;
         end else if (ready_fall && open) begin
           cut <= 1'b1;
         end
@@ -153,7 +192,44 @@ module rtr_port_out
       (ready && !ready_rise) |-> count_sum <= (CRED_W+1)'(ALLOW));
     a_send_credit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       send[v] |-> (count != '0 && ready));
+    a_held_open: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      (hit && !send[v] && !discard[v]) |-> !open);
   end
+
+  // queue moves
+  assign pop = from_queue && ((|send) || (|discard));
+  assign push = in_valid && (from_queue || !((|send) || (|discard)));
+  assign slot = held - HOLD_W'(pop);
+  assign held_next = slot + HOLD_W'(push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      held <= held_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HOLD; i++) begin
+      if (push && slot == HOLD_W'(i)) begin
+        queue[i] <= aged({in_head, in_tail, in_poison, in_ovc, in_flit});
+      end else if (pop && i < HOLD - 1) begin
+        queue[i] <= aged(queue[i+1]);
+      end else begin
+        queue[i] <= aged(queue[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cr_ready <= tx_ready && held_next == '0 && held == '0;
+  end
+
+  a_hold_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    push |-> 32'(slot) < HOLD);
+  a_hold_gated: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    from_queue |-> !cr_ready);
 
   // output register at the link edge
   always_ff @(posedge clk) begin
@@ -165,11 +241,11 @@ module rtr_port_out
   end
 
   always_ff @(posedge clk) begin
-    tx_vc <= in_ovc;
-    tx_head <= in_head;
-    tx_tail <= in_tail;
-    tx_poison <= in_poison;
-    tx_flit <= in_flit;
+    tx_vc <= cand_ovc;
+    tx_head <= cand_head;
+    tx_tail <= cand_tail;
+    tx_poison <= cand_poison;
+    tx_flit <= cand_flit;
   end
 
   a_ovc_range: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)

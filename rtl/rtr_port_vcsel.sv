@@ -24,6 +24,8 @@ module rtr_port_vcsel
   output logic [NUM_VC*REC_W-1:0]    comm_hp,
   input  logic [NUM_VC*REC_BITS-1:0] spec_rec,
   input  logic [NUM_VC*REC_BITS-1:0] comm_rec,
+  input  logic [NUM_VC-1:0]          spec_old,
+  input  logic [NUM_VC-1:0]          comm_old,
 
   output logic [BIRTH_W-1:0]         cycle,
 
@@ -126,6 +128,16 @@ module rtr_port_vcsel
 
   assign lost = late_valid && !gnt_valid;
 
+  // outputs passed over, kept for PASS_HOLD cycles after the last loss
+  localparam int PASS_HOLD = 16;
+  localparam int HOLD_W = $clog2(PASS_HOLD);
+
+  logic [NUM_PORTS-1:0] pass;
+  logic [NUM_PORTS-1:0] pass_late;
+  logic [HOLD_W-1:0] pass_hold;
+
+  assign pass_late = pass | (NUM_PORTS'(1) << late_out);
+
   // per-vc state, speculative and committed
   logic [RING_W-1:0]   s_rp [NUM_VC];
   logic [RING_W-1:0]   c_rp [NUM_VC];
@@ -192,14 +204,14 @@ module rtr_port_vcsel
     assign c_rec_out = comm_rec[REC_BITS*v + BIRTH_W + 2 +: 3];
     assign s_rec_cls = spec_rec[REC_BITS*v + BIRTH_W +: 2];
     assign c_rec_cls = comm_rec[REC_BITS*v + BIRTH_W +: 2];
-    assign s_rec_age = age_since(cycle_next, spec_rec[REC_BITS*v +: BIRTH_W]);
-    assign c_rec_age = age_since(cycle_next, comm_rec[REC_BITS*v +: BIRTH_W]);
+    assign s_rec_age = spec_old[v] ? '1 : age_since(cycle_next, spec_rec[REC_BITS*v +: BIRTH_W]);
+    assign c_rec_age = comm_old[v] ? '1 : age_since(cycle_next, comm_rec[REC_BITS*v +: BIRTH_W]);
 
     assign wp = rec_wp[REC_W*v +: REC_W];
     assign append = wr_valid && wr_vc[v];
     assign rec_here = rec_we && wr_vc[v];
 
-    // eligibility; after a loss the lost output is passed over
+    // eligibility; outputs that refused the port are passed over
     logic s_head_ok;
     logic c_head_ok;
 
@@ -207,9 +219,10 @@ module rtr_port_vcsel
                        || (s_cls[v][1] && hint_head[{s_out[v], 1'b1}]);
     assign c_head_ok = (c_cls[v][0] && hint_head[{c_out[v], 1'b0}])
                        || (c_cls[v][1] && hint_head[{c_out[v], 1'b1}]);
-    assign s_elig[v] = (s_cnt[v] != '0) && (s_head[v] ? s_head_ok : hint_body[v]);
+    assign s_elig[v] = (s_cnt[v] != '0) && (s_head[v] ? s_head_ok : hint_body[v])
+                       && !pass[s_out[v]];
     assign c_elig[v] = (c_cnt[v] != '0) && (c_head[v] ? c_head_ok : hint_body[v])
-                       && (c_out[v] != late_out);
+                       && !pass_late[c_out[v]];
     assign s_ages[AGE_W*v +: AGE_W] = s_age[v];
     assign c_ages[AGE_W*v +: AGE_W] = c_age[v];
 
@@ -415,6 +428,28 @@ module rtr_port_vcsel
       c_sel_entry |= c_pick[v] ? c_entry[v] : '0;
       s_sel_poison |= s_pick[v] && s_poison[v];
       c_sel_poison |= c_pick[v] && c_poison[v];
+    end
+  end
+
+  // pass-over set
+  // A loss adds its output, and a selection that finds nothing left clears the set, so a port
+  // with nothing else to send tries the refused outputs again at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass <= '0;
+      pass_hold <= '0;
+    end else if (lost) begin
+      if (|c_pick) begin
+        pass <= pass_late;
+        pass_hold <= HOLD_W'(PASS_HOLD - 1);
+      end else begin
+        pass <= '0;
+        pass_hold <= '0;
+      end
+    end else if (!(|s_pick) || pass_hold == '0) begin
+      pass <= '0;
+    end else begin
+      pass_hold <= pass_hold - 1'b1;
     end
   end
 

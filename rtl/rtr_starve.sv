@@ -46,7 +46,9 @@ module rtr_starve
     end else if (starve_sum < starve_lo) begin
       count <= '0;
       throttle_on <= 1'b0;
-    end else if (!throttle_on && starve_sum > starve_hi) begin
+    end else if (starve_sum <= starve_hi) begin
+      count <= '0;
+    end else if (!throttle_on) begin
       if (count >= starve_cycles) begin
         throttle_on <= 1'b1;
       end else begin

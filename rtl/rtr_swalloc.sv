@@ -191,7 +191,7 @@ module rtr_swalloc
   always_comb begin
     for (int i = 0; i < NUM_IVC; i++) begin
       body_credit[i] = ivc_granted_q[i] ? body_taken_q[i] : body_idle_q[i];
-      bind_ok[i] = ~bind_valid_q[i] | body_credit[i] | ~cr_ready[bind_out_q[i*3 +: 3]];
+      bind_ok[i] = ~bind_valid_q[i] | (body_credit[i] & cr_ready[bind_out_q[i*3 +: 3]]);
     end
   end
 
@@ -256,7 +256,7 @@ module rtr_swalloc
         if (req_head[p]) begin
           fits = ((allowed[0] & head_free[o*2]) | (allowed[1] & head_free[o*2 + 1])) & cr_ready[o];
         end else begin
-          fits = bound_valid[p] & (body_ok[p] | ~cr_ready[o]);
+          fits = bound_valid[p] & body_ok[p] & cr_ready[o];
         end
         candidate[o*NUM_PORTS+p] = req_valid[p] & ~drop_q[p] & (req_out[p*3 +: 3] == 3'(o)) & fits;
         class_one[o*NUM_PORTS+p] = ~allowed[0] | either_class[o];
