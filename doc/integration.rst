@@ -334,8 +334,9 @@ effect until the next core reset.
 
 A core reset alone may be applied at any time, also in mid-traffic. The registers keep their
 values, and the flits held in the router are lost. An AXI reset alone leaves the traffic running
-but returns the registers to their reset values, which also turns the throttle off. After an AXI
-reset, software must write ``NODE``, ``RING`` and the ``STARVE`` registers again before the next
+and returns the registers to their reset values. The throttle stays on until the sum falls below
+``STARVE_LO``, and ``STARVE_SHARE`` at 0 stops its masking meanwhile, so software writes
+``STARVE_LO`` before ``STARVE_SHARE``. After an AXI reset, software must write ``NODE``, ``RING`` and the ``STARVE`` registers again before the next
 core reset, or the router will route as node (0, 0, 0) in rings of size 1. ``STATUS[0]`` shows
 whether the configuration has been written since the AXI reset.
 

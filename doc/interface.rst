@@ -178,6 +178,10 @@ The router registers ``rx_active``, ``tx_ready`` and ``tx_credit`` at the pin be
      - ``rx_ready`` high from cycle T+2, or later if the three cycles low have not passed
    * - core reset ends, R the first cycle with ``STATUS[1]`` low
      - ``tx_active`` high from R+1, ``rx_ready`` high from R+3 at the earliest
+   * - ``rst_core_n`` falls in cycle F
+     - ``rx_ready``, ``rx_credit``, ``tx_valid`` and ``tx_active`` low from cycle F+4
+   * - ``tx_credit`` pulse in cycle T on a VC with no credit left
+     - its next flit on ``tx_*`` in T+9 at the earliest
 
 A credit pulse is counted only in a cycle in which ``tx_ready`` is high and was high in the cycle
 before. In the first cycle of ready the allowance is loaded instead, and a pulse in that cycle is
@@ -244,7 +248,7 @@ effect at the end of the cycle in which the later of the two is accepted, ``axi_
 from the next cycle until ``axi_bready``, and both ready outputs are high again in the cycle after
 the B handshake. A read accepted in cycle C returns the register's value in cycle C, with
 ``axi_rvalid`` high from C+1 until ``axi_rready``, and ``axi_arready`` is high again in the cycle
-after the R handshake. Unmapped addresses read as zero and ignore writes, and read-only registers
+after the R handshake. A value on the core clock is read as it stands in the second core cycle of C. Unmapped addresses read as zero and ignore writes, and read-only registers
 ignore writes. Bits not listed read as zero.
 
 Byte strobes are honoured on the read-write registers. A write to a counter clears it, whatever its
@@ -479,10 +483,11 @@ The table gives the outcome wherever two requests meet on one resource, address 
        ready rises and the allowance is loaded
    * - the first cycle after the core reset
      - ``rx_ready``, ``tx_active``, ``tx_valid`` and ``rx_credit`` are low, so a flit offered is
-       ignored. A ``tx_ready`` already high loads no credits, and a ``tx_credit`` pulse is ignored.
-       AXI accesses proceed, and the counters read zero
+       ignored. A ``tx_ready`` already high loads no credits, and a ``tx_credit`` pulse is counted
+       as in any later cycle. AXI accesses proceed, and the counters read zero
    * - the first cycle after the AXI reset
      - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. A request held valid is
-       accepted from the second cycle
+       accepted from the second cycle. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are
+       high from the third AXI cycle after the one in which ``rst_axi_n`` rises
    * - the first cycle after a partner's reset (its active level rises)
      - ``rx_ready`` rises two cycles later at the earliest, and credits start from zero

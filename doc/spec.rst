@@ -115,9 +115,8 @@ of the divider's clock gate holds it open, so the registers of both domains shif
 partitions see a single clock port ``clk``, which is ``clk_core`` in func and ``clk_test`` in shift.
 The AXI clock is synchronous to the core clock, and paths between the two domains are timed at one
 core period rather than synchronized. The event counters run on the core clock, because a
-one-cycle event could fall between two edges of the AXI clock. The divider's toggle flop is held
-only while the synchronized lock is low, so the AXI clock runs at half rate through either reset. The
-divider is clocked at the root of the tree, ahead of every register, and feeds only the clock
+one-cycle event could fall between two edges of the AXI clock. The divider has no reset, so the AXI
+clock runs at half rate through either reset. The divider is clocked at the root of the tree, ahead of every register, and feeds only the clock
 gate's enable. The register block, which clears the core-clock counters once in each AXI cycle,
 takes the AXI phase from a toggle flop on the AXI clock and its copy on the core clock instead:
 the two differ in the first core cycle of each AXI cycle, where the divider is low, and both sit
@@ -170,8 +169,8 @@ poisoned tail (see Draining below). The node coordinates and ring sizes are samp
 
 An AXI reset alone returns the registers to their reset values while traffic goes on. The core
 keeps the configuration that it sampled when the core reset last ended, so routing is unchanged.
-The starvation thresholds are used live, and the reset value of ``STARVE_SHARE`` (0) turns
-throttling off until software writes it again. Software must write ``NODE`` and ``RING`` again
+The starvation thresholds are used live, and the reset value of ``STARVE_SHARE`` (0) stops the
+throttle's masking until software writes it again; the throttle's state is kept. Software must write ``NODE`` and ``RING`` again
 after an AXI reset, before the next core reset, and ``STATUS[0]`` shows whether that has been done.
 During the AXI reset ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.
 
