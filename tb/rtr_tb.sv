@@ -493,6 +493,7 @@ module rtr_tb;
     logic [1:0] allowed;
     logic double_error;
     logic [2:0] error_macro;
+    logic [11:0] seq;
   } expect_t;
 
   typedef struct packed {
@@ -517,6 +518,9 @@ module rtr_tb;
   int out_vc [NUM_PORTS][NUM_VC];
   logic lossy [NUM_PORTS];
   logic tolerant;
+  bit may_cut [NUM_PORTS][NUM_VC][4096];
+  logic ready_seen [NUM_PORTS];
+  int cut_window [NUM_PORTS];
   logic flush_armed;
   logic active_before [NUM_PORTS];
   int next_seq [NUM_PORTS][NUM_VC];
@@ -626,8 +630,13 @@ module rtr_tb;
       ecc_index[p]++;
     end
     if (rx_head[p]) begin
+      logic [31:0] tag;
+      logic found;
       if (in_open[p][v] || in_discard[p][v])
         fail($sformatf("bench: port %0d VC %0d head inside a packet", p, v));
+      tag = flit_tag(rx_flit[p], found);
+      item.seq = tag[17:6];
+      may_cut[p][v][item.seq] = 1'b0;
       path = route(p, v, coord({10'd0, rx_flit[p][17:12], 2'd0, rx_flit[p][11:6], 2'd0, rx_flit[p][5:0]}),
                    rx_flit[p][18], cfg_node, cfg_ring);
       if (path.discard) begin
@@ -650,6 +659,7 @@ module rtr_tb;
       item.t_in = in_head[p][v].t_in;
       item.out = in_head[p][v].out;
       item.allowed = in_head[p][v].allowed;
+      item.seq = in_head[p][v].seq;
       in_open[p][v] = !rx_tail[p];
       expected[p][v].push_back(item);
     end
@@ -774,7 +784,7 @@ module rtr_tb;
         front_tag = flit_tag(expected[sp][sv][0].entry.flit, front_found);
         if (expected[sp][sv][0].entry.head && front_found && front_tag == tag)
           break;
-        if (!(tolerant || lossy[expected[sp][sv][0].out]))
+        if (!(tolerant || may_cut[sp][sv][expected[sp][sv][0].seq]))
           break;
         void'(expected[sp][sv].pop_front());
       end
@@ -788,9 +798,24 @@ module rtr_tb;
         logic front_found;
         front_tag = flit_tag(expected[sp][sv][0].entry.flit, front_found);
         if (front_tag != tag) begin
-          fail($sformatf("output %0d: head of port %0d VC %0d seq %0d out of order, expected seq %0d",
-                         o, sp, sv, tag[17:6], front_tag[17:6]));
-          return;
+          int later;
+          later = -1;
+          foreach (expected[sp][sv][k])
+            if (later < 0 && expected[sp][sv][k].entry.head && expected[sp][sv][k].seq == tag[17:6])
+              later = k;
+          if (later < 0) begin
+            fail($sformatf("output %0d: head of port %0d VC %0d seq %0d out of order, expected seq %0d",
+                           o, sp, sv, tag[17:6], front_tag[17:6]));
+            return;
+          end
+
+          // packets skipped on this input VC are lost
+          for (int k = 0; k < later; k++)
+            if (expected[sp][sv][k].entry.head && !may_cut[sp][sv][expected[sp][sv][k].seq])
+              fail($sformatf("output %0d: packet of port %0d VC %0d seq %0d for output %0d lost, seq %0d came after it",
+                             o, sp, sv, expected[sp][sv][k].seq, expected[sp][sv][k].out, tag[17:6]));
+          repeat (later)
+            void'(expected[sp][sv].pop_front());
         end
       end
       check_class_zero_first(o, ovc, expected[sp][sv][0], sp, sv);
@@ -803,7 +828,7 @@ module rtr_tb;
       sp = out_port[o][ovc];
       sv = out_vc[o][ovc];
       if (expected[sp][sv].size() == 0 || expected[sp][sv][0].entry.head) begin
-        if (!tolerant && !lossy[o])
+        if (!tolerant)
           fail($sformatf("output %0d VC %0d: flit of port %0d VC %0d beyond its packet", o, ovc, sp, sv));
         out_open[o][ovc] = 1'b0;
         return;
@@ -827,6 +852,35 @@ module rtr_tb;
       trace.push_back(event_item);
     end
     void'(expected[sp][sv].pop_front());
+  endfunction
+
+  // When the partner's ready falls in cycle T, only the packets that were open on the output or
+  // whose head is on the pins in T or T+1 may lose their rest. Every other packet for that
+  // output must be delivered in full after ready rises.
+  function automatic void mark_cuts(int o);
+    logic [31:0] tag;
+    logic found;
+    int sp;
+    int sv;
+    if (ready_seen[o] && tx_ready[o] !== 1'b1) begin
+      cut_window[o] = 2;
+      for (int u = 0; u < NUM_VC; u++)
+        if (out_open[o][u]) begin
+          sp = out_port[o][u];
+          sv = out_vc[o][u];
+          if (expected[sp][sv].size() > 0 && !expected[sp][sv][0].entry.head)
+            may_cut[sp][sv][expected[sp][sv][0].seq] = 1'b1;
+        end
+    end
+    ready_seen[o] = (tx_ready[o] === 1'b1);
+    if (cut_window[o] > 0) begin
+      cut_window[o]--;
+      if (tx_valid[o] === 1'b1 && tx_head[o] === 1'b1) begin
+        tag = flit_tag(tx_flit[o], found);
+        if (found)
+          may_cut[tag[23:21]][tag[20:18]][tag[17:6]] = 1'b1;
+      end
+    end
   endfunction
 
   // port-level monitors
@@ -959,7 +1013,7 @@ module rtr_tb;
           grantable = 1'b0;
           any = 1'b0;
           for (int v = 0; v < NUM_VC; v++)
-            if (expected[p][v].size() > 0) begin
+            if (expected[p][v].size() > 0 && !may_cut[p][v][expected[p][v][0].seq]) begin
               any = 1'b1;
               if (int'(expected[p][v][0].out) != o)
                 only_this = 1'b0;
@@ -990,9 +1044,11 @@ module rtr_tb;
       if (rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1)
         record_input(p);
     end
-    for (int o = 0; o < NUM_PORTS; o++)
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      mark_cuts(o);
       if (take[o])
         record_output(o);
+    end
     all_down = 1'b1;
     for (int p = 0; p < NUM_PORTS; p++)
       if (tx_active[p] !== 1'b0 || rx_ready[p] !== 1'b0)
@@ -1007,7 +1063,7 @@ module rtr_tb;
       backlog_total += backlog[p];
       for (int v = 0; v < NUM_VC; v++)
         foreach (expected[p][v][k])
-          if (!lossy[expected[p][v][k].out])
+          if (!may_cut[p][v][expected[p][v][k].seq])
             outstanding_count++;
     end
     check_receivers();
@@ -2836,6 +2892,14 @@ module rtr_tb;
       cycles(150);
     end
 
+    // every packet not cut by the Y- partner's ready fall arrives
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_mode[p] = GEN_OFF;
+    wait_quiet(2000);
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_mode[p] = GEN_UNIFORM;
+    cycles(150);
+
     // lock loss in mid-packet
     tolerant = 1'b1;
     flush_armed = 1'b1;
@@ -3101,6 +3165,8 @@ module rtr_tb;
       credits_total[p] = 0;
       tx_ready_q1[p] = 1'b0;
       tx_ready_run[p] = 0;
+      ready_seen[p] = 1'b0;
+      cut_window[p] = 0;
       idle_run[p] = 0;
       for (int k = 0; k < HISTORY; k++) begin
         accepted_history[p][k] = 0;

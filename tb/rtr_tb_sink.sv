@@ -32,8 +32,9 @@ module rtr_tb_sink
   int low_cycles;
   int received;
 
-  // a flit counts only while this receiver's own ready is high
-  assign take = tx_valid && tx_ready && rst_n;
+  // A flit counts only while this receiver's own ready is high at the pins. That includes the
+  // cycle in which the receiver enters reset, because ready falls one cycle later.
+  assign take = tx_valid && tx_ready;
 
   initial begin
     tx_ready = 1'b0;
