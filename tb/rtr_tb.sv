@@ -2723,6 +2723,101 @@ module rtr_tb;
     cycles(20);
   endtask
 
+  // A single-flit packet enters in cycle 0 and the partner of its output lowers ready for four
+  // cycles from cycle T, before the head reaches the pins. The packet has not started, so it must
+  // wait for ready and leave exactly once, no earlier than three cycles after ready rises.
+  task automatic ready_fall_case(string name, int p, int out, int fall);
+    int seq;
+    int t_in;
+    int fall_at;
+    int rise_at;
+    int credit_at;
+    int pins [$];
+    int taken [$];
+    int errors_before;
+    string verdict;
+    logic [31:0] tag;
+    logic found;
+    errors_before = errors;
+    src_enable[p] = 1'b0;
+    seq = push_packet(p, 1, dest_for(out, cfg_node, cfg_ring), out == 7, 20, 1);
+    @(posedge clk);
+    src_enable[p] <= 1'b1;
+    t_in = -1;
+    fall_at = -1;
+    rise_at = -1;
+    credit_at = -1;
+    for (int n = 0; n < 80; n++) begin
+      @(posedge clk);
+      if (t_in < 0 && rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1 && rx_vc[p] == 3'd1)
+        t_in = int'(cycle);
+      if (t_in < 0)
+        continue;
+
+      // partner's ready low in T to T+3
+      if (int'(cycle) == t_in + fall - 2)
+        snk_rst_n[out] <= 1'b0;
+      if (int'(cycle) == t_in + fall + 2)
+        snk_rst_n[out] <= 1'b1;
+      if (fall_at < 0 && tx_ready[out] !== 1'b1)
+        fall_at = int'(cycle);
+      if (fall_at >= 0 && rise_at < 0 && tx_ready[out] === 1'b1)
+        rise_at = int'(cycle);
+      if (credit_at < 0 && rx_credit[p][1] === 1'b1)
+        credit_at = int'(cycle) - t_in;
+
+      if (tx_valid[out] === 1'b1 && tx_head[out] === 1'b1) begin
+        tag = flit_tag(tx_flit[out], found);
+        if (found && tag[23:21] == 3'(p) && tag[20:18] == 3'd1 && int'(tag[17:6]) == seq) begin
+          pins.push_back(int'(cycle));
+          if (take[out])
+            taken.push_back(int'(cycle));
+        end
+      end
+    end
+
+    verdict = "";
+    if (t_in < 0)
+      verdict = " packet not taken at the input";
+    else if (fall_at != t_in + fall || rise_at != t_in + fall + 4)
+      verdict = $sformatf(" bench: ready low from cycle %0d to %0d, planned %0d to %0d", fall_at - t_in,
+                          rise_at - t_in - 1, fall, fall + 3);
+    else begin
+      foreach (pins[k])
+        if (pins[k] >= fall_at + 2 && pins[k] < rise_at)
+          verdict = {verdict, $sformatf(" head on the pins in cycle %0d while ready was low", pins[k] - t_in)};
+      if (taken.size() == 0)
+        verdict = {verdict, $sformatf(" packet lost (credit returned in cycle %0d, head never taken on the output)",
+                                      credit_at)};
+      else if (taken.size() > 1)
+        verdict = {verdict, $sformatf(" packet taken %0d times", taken.size())};
+      else if (taken[0] < rise_at + 3)
+        verdict = {verdict, $sformatf(" packet left in cycle %0d, before ready rose in %0d plus three",
+                                      taken[0] - t_in, rise_at - t_in)};
+      if (errors != errors_before && verdict == "")
+        verdict = " scoreboard error";
+    end
+    if (verdict == "")
+      $display("case %s T=%0d: PASS left in cycle %0d, ready low in %0d to %0d", name, fall, taken[0] - t_in,
+               fall, fall + 3);
+    else begin
+      $display("case %s T=%0d: FAIL%s", name, fall, verdict);
+      fail($sformatf("case %s T=%0d:%s", name, fall, verdict));
+    end
+
+    // a lost packet leaves the scoreboard here so that later checks start clean
+    if (taken.size() == 0)
+      expected[p][1].delete();
+    cycles(20);
+  endtask
+
+  task automatic ready_fall_cases();
+    for (int fall = 3; fall <= 5; fall++)
+      ready_fall_case("ready_fall_xp", 2, 0, fall);
+    for (int fall = 3; fall <= 5; fall++)
+      ready_fall_case("ready_fall_nic0", 1, 6, fall);
+  endtask
+
   // Every output is held and every input VC carries a packet longer than two allowances, so
   // each buffer ends with all of its entries in use and a packet open on every VC. The poisoned
   // tails of the partner's sender reset must then wait for entries freed by the outputs.
@@ -2791,6 +2886,7 @@ module rtr_tb;
     busy_check = 1'b0;
     link_timing = 1'b1;
     link_cases();
+    ready_fall_cases();
     link_timing = 1'b0;
     gen_length = 8;
     for (int p = 0; p < NUM_PORTS; p++) begin
