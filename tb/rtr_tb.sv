@@ -2875,6 +2875,27 @@ module rtr_tb;
       expect_allowance(p, "full buffers");
   endtask
 
+  // The AXI reset leaves the PLL locked, so a STATUS read held from the second AXI cycle after
+  // the reset must return bit 2 set in its first data. Bit 0 is cleared by the reset.
+  task automatic status_after_axi_reset();
+    logic [31:0] value;
+    for (int length = 2; length <= 5; length++) begin
+      @(posedge aclk);
+      rst_axi_n <= 1'b0;
+      repeat (length) @(posedge aclk);
+      rst_axi_n <= 1'b1;
+      u_axi.read(12'h00c, value);
+      if (value[3:0] === 4'b0100)
+        $display("case status_axi_reset length=%0d: PASS first read 0x%08h", length, value);
+      else begin
+        $display("case status_axi_reset length=%0d: FAIL first read 0x%08h, expected 0x00000004", length, value);
+        fail($sformatf("case status_axi_reset length=%0d: first STATUS read 0x%08h, expected 0x00000004",
+                       length, value));
+      end
+      repeat (4) @(posedge aclk);
+    end
+  endtask
+
   task automatic run_resets();
     int start;
     int release_at;
@@ -2914,6 +2935,7 @@ module rtr_tb;
     expect_register(12'h00c, 0, 32'h1, "configuration written after the AXI reset");
     expect_register(12'h004, 0, '1, "NODE after the AXI reset");
     expect_register(12'h008, 32'h010101, '1, "RING after the AXI reset");
+    status_after_axi_reset();
     cycles(200);
 
     // a core reset without rewriting samples the reset configuration
