@@ -2175,6 +2175,85 @@ module rtr_tb;
     finish_run();
   endtask
 
+  // Y- carries three long packets, the oldest for Y+, the next for X- and the youngest for Z+.
+  // Older streams from X+ and Z- then take Y+ and X- in every cycle, or in the credit variant
+  // the Y+ partner returns no credit and only X- is taken. Z+ must keep carrying the Y- packet,
+  // with at most four idle cycles between its flits while Y- holds some of them and Z+ has
+  // its partner's ready.
+  localparam int REFUSAL_WINDOW = 200;
+  localparam int REFUSAL_SETTLE = 20;
+  localparam int REFUSAL_GAP = 5;
+
+  task automatic two_refusals_case(string name, logic credit_refusal);
+    int seq;
+    int start;
+    int buffered;
+    int moved;
+    int last;
+    int gap_max;
+    logic gap_judged;
+    logic [31:0] tag;
+    logic found;
+    string verdict;
+    wait_quiet(600);
+    if (credit_refusal)
+      hold[2] = 1'b1;
+    src_enable[3] = 1'b0;
+    void'(push_packet(3, 0, dest_for(2, cfg_node, cfg_ring), 1'b0, 50000, 300));
+    void'(push_packet(3, 1, dest_for(1, cfg_node, cfg_ring), 1'b0, 40000, 300));
+    seq = push_packet(3, 2, dest_for(4, cfg_node, cfg_ring), 1'b0, 30000, 300);
+    @(posedge clk);
+    src_enable[3] <= 1'b1;
+    start = int'(cycle) + 31;
+    buffered = 0;
+    moved = 0;
+    last = -1;
+    gap_max = 0;
+    gap_judged = 1'b0;
+    while (int'(cycle) < start + REFUSAL_WINDOW) begin
+      @(posedge clk);
+      if (int'(cycle) == start - 1) begin
+        if (!credit_refusal)
+          void'(push_packet(0, 0, dest_for(2, cfg_node, cfg_ring), 1'b0, 65000, 400));
+        void'(push_packet(5, 0, dest_for(1, cfg_node, cfg_ring), 1'b0, 65000, 400));
+      end
+      if (rx_valid[3] === 1'b1 && rx_ready[3] === 1'b1 && rx_vc[3] == 3'd2)
+        buffered++;
+      if (take[4]) begin
+        tag = flit_tag(tx_flit[4], found);
+        if (found && tag[23:21] == 3'd3 && tag[20:18] == 3'd2 && int'(tag[17:6]) == seq) begin
+          buffered--;
+          if (int'(cycle) >= start + REFUSAL_SETTLE)
+            moved++;
+          if (int'(cycle) >= start && last >= 0 && gap_judged && int'(cycle) - last > gap_max)
+            gap_max = int'(cycle) - last;
+          last = int'(cycle);
+          gap_judged = 1'b1;
+        end
+      end
+      if (buffered == 0 || tx_ready[4] !== 1'b1)
+        gap_judged = 1'b0;
+    end
+    if (gap_judged && int'(cycle) - last > gap_max)
+      gap_max = int'(cycle) - last;
+
+    verdict = "";
+    if (moved == 0)
+      verdict = $sformatf(" Y- sent no flit to Z+ in cycles %0d to %0d after the older streams started",
+                          REFUSAL_SETTLE, REFUSAL_WINDOW);
+    else if (gap_max > REFUSAL_GAP)
+      verdict = $sformatf(" %0d flits to Z+, gap of %0d cycles between two of them", moved, gap_max);
+    if (verdict == "")
+      $display("case %s: PASS %0d flits to Z+ in %0d cycles, longest gap %0d cycles", name, moved,
+               REFUSAL_WINDOW - REFUSAL_SETTLE, gap_max);
+    else begin
+      $display("case %s: FAIL%s", name, verdict);
+      fail($sformatf("case %s:%s", name, verdict));
+    end
+    hold[2] = 1'b0;
+    wait_quiet(3000);
+  endtask
+
   task automatic run_passover();
     trace_t item;
     int stream_tail;
@@ -2245,6 +2324,8 @@ module rtr_tb;
         fail("lost head: the younger X+ packet overtook the older stream");
     end
     expect_no_gap(0, 0, 159, "lost head");
+    two_refusals_case("two_refused", 1'b0);
+    two_refusals_case("two_refused_credit", 1'b1);
     finish_run();
   endtask
 
