@@ -2107,6 +2107,100 @@ module rtr_tb;
     finish_run();
   endtask
 
+  // X+ and Z- hold 40 and 60 flits for a stalled NIC1, so the sum is 100 in every cycle.
+  // STARVE_HI is 99 for 210 cycles, 100 for 50 and then 99 again. The dip clears the counter,
+  // so the throttle must turn on STARVE_CYCLES after the last write and not earlier. The write
+  // takes effect two core cycles before its response, and the throttle and STATUS add a cycle
+  // each, which the window allows for with some margin.
+  localparam int DIP_CYCLES = 300;
+  localparam int DIP_EARLY = 290;
+  localparam int DIP_LATE = 315;
+
+  task automatic starve_dip_case();
+    logic [31:0] value;
+    int ports [2] = '{0, 5};
+    int counts [2] = '{40, 60};
+    int left;
+    int length;
+    int vc;
+    int written;
+    int off_last;
+    int on_at;
+    int at;
+    string verdict;
+    axi_write(12'h010, 32'h3ff);
+    axi_write(12'h014, 10);
+    axi_write(12'h018, DIP_CYCLES);
+    @(posedge clk);
+    snk_rst_n[7] <= 1'b0;
+    cycles(4);
+    for (int k = 0; k < 2; k++) begin
+      left = counts[k];
+      vc = 0;
+      while (left > 0) begin
+        length = (left < ALLOW) ? left : ALLOW;
+        void'(push_packet(ports[k], vc, cfg_node, 1'b1, 0, length));
+        left -= length;
+        vc++;
+      end
+    end
+    cycles(80);
+    verdict = "";
+    axi_read(12'h020, value);
+    if (value != 100)
+      verdict = $sformatf(" STARVE_SUM reads %0d before the dip, the case needs 100", value);
+    axi_read(12'h00c, value);
+    if (value[3])
+      verdict = {verdict, " throttle on before the case"};
+
+    axi_write(12'h010, 99);
+    written = int'(cycle);
+    while (int'(cycle) < written + 210)
+      @(posedge clk);
+    axi_write(12'h010, 100);
+    written = int'(cycle);
+    while (int'(cycle) < written + 50)
+      @(posedge clk);
+    axi_write(12'h010, 99);
+    written = int'(cycle);
+
+    off_last = -1;
+    on_at = -1;
+    while (on_at < 0 && int'(cycle) < written + 2 * DIP_LATE) begin
+      axi_read(12'h00c, value);
+      at = int'(u_axi.read_cycle) - written;
+      if (value[3])
+        on_at = at;
+      else
+        off_last = at;
+    end
+    axi_read(12'h020, value);
+    if (value != 100)
+      verdict = {verdict, $sformatf(" STARVE_SUM reads %0d after the dip, the case needs 100", value)};
+    if (on_at < 0)
+      verdict = {verdict, $sformatf(" throttle not on %0d cycles after STARVE_HI was 99 again", 2 * DIP_LATE)};
+    else if (on_at <= DIP_EARLY)
+      verdict = {verdict, $sformatf(" throttle on %0d cycles after STARVE_HI was 99 again (off at %0d), expected %0d to %0d",
+                                    on_at, off_last, DIP_EARLY, DIP_LATE)};
+    else if (off_last >= DIP_LATE)
+      verdict = {verdict, $sformatf(" throttle still off %0d cycles after STARVE_HI was 99 again, expected on by %0d",
+                                    off_last, DIP_LATE)};
+    if (verdict == "")
+      $display("case starve_dip: PASS throttle on between %0d and %0d cycles after STARVE_HI was 99 again",
+               off_last, on_at);
+    else begin
+      $display("case starve_dip: FAIL%s", verdict);
+      fail($sformatf("case starve_dip:%s", verdict));
+    end
+
+    @(posedge clk);
+    snk_rst_n[7] <= 1'b1;
+    drain(2000);
+    axi_write(12'h010, 32'h3ff);
+    axi_write(12'h014, 0);
+    axi_write(12'h018, 32'hffff);
+  endtask
+
   task automatic run_throttle();
     logic [31:0] status;
     int waited;
@@ -2172,6 +2266,9 @@ module rtr_tb;
       fail("throttle dropped while the link buffers stayed full");
     axi_write(12'h01c, 0);
     trace_on = 1'b0;
+    traffic_off();
+    drain(6000);
+    starve_dip_case();
     finish_run();
   endtask
 
