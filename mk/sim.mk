@@ -4,7 +4,7 @@ CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 
 TB_BUILD := build/tb
 TB_TOP := rtr_tb
-TB_RUNS := workload latency order stream throttle passover resets ecc discard routing review
+TB_RUNS := workload latency order stream throttle passover resets ecc discard routing review age
 TB_PERIOD_NS := 6.4
 
 # the package first, the stub of the PLL replaced by its model

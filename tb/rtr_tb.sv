@@ -1292,7 +1292,7 @@ module rtr_tb;
     wait_router(400);
   endtask
 
-  // A configuration word taken from the run's name. Over the eleven runs every CFG bit is
+  // A configuration word taken from the run's name. Over the twelve runs every CFG bit is
   // driven both low and high, so a pin inverted or stuck on the way to the PLL fails a run.
   function automatic logic [7:0] run_cfg_word(string name);
     logic [7:0] word;
@@ -3420,6 +3420,78 @@ module rtr_tb;
       fail($sformatf("test mode: only %0d test_clk edges checked", test_edges_checked));
   endtask
 
+  // A head waits behind another on its VC while the Z- partner holds its ready low for longer
+  // than the router's 17-bit cycle count wraps with the second head's age added. Both heads must
+  // still leave at the saturated age.
+  localparam int AGE_WAIT = 66500;
+
+  task automatic run_age();
+    int seq [2];
+    int ages [2] = '{100, 65000};
+    int t_in [2];
+    int t_out [2];
+    int got [2];
+    int taken;
+    int left;
+    int want;
+    int tag_seq;
+    logic [31:0] tag;
+    logic found;
+    power_up(xyz(2, 2, 2), xyz(5, 5, 5));
+
+    @(posedge clk);
+    snk_rst_n[5] <= 1'b0;
+    cycles(4);
+    src_enable[0] = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      seq[k] = push_packet(0, 1, xyz(2, 2, 1), 1'b0, ages[k], 1);
+      t_in[k] = -1;
+      t_out[k] = -1;
+      got[k] = -1;
+    end
+    @(posedge clk);
+    src_enable[0] <= 1'b1;
+    taken = 0;
+    while (taken < 2 && cycle < reset_release_cycle + 2000) begin
+      @(posedge clk);
+      if (rx_valid[0] === 1'b1 && rx_ready[0] === 1'b1 && rx_vc[0] == 3'd1)
+        t_in[taken++] = int'(cycle);
+    end
+    if (taken < 2)
+      fail("age case: the two heads were not taken on X+");
+    while (int'(cycle) < t_in[0] + AGE_WAIT - 2)
+      @(posedge clk);
+    snk_rst_n[5] <= 1'b1;
+
+    left = 200;
+    while (left-- > 0 && (t_out[0] < 0 || t_out[1] < 0)) begin
+      @(posedge clk);
+      if (take[5] && tx_head[5] === 1'b1) begin
+        tag = flit_tag(tx_flit[5], found);
+        tag_seq = int'(tag[17:6]);
+        for (int k = 0; k < 2; k++)
+          if (found && tag[23:21] == 3'd0 && tag[20:18] == 3'd1 && tag_seq == seq[k] && t_out[k] < 0) begin
+            t_out[k] = int'(cycle);
+            got[k] = int'(tx_flit[5][34:19]);
+          end
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      want = age_after(ages[k], t_in[k], t_out[k]);
+      if (t_out[k] < 0) begin
+        $display("case age_wait head %0d (age %0d): FAIL not delivered", k, ages[k]);
+        fail($sformatf("age case: head %0d not delivered", k));
+      end else if (got[k] != want) begin
+        $display("case age_wait head %0d (age %0d): FAIL left with age %0d after %0d cycles, expected %0d",
+                 k, ages[k], got[k], t_out[k] - t_in[k], want);
+        fail($sformatf("age case: head %0d left with age %0d, expected %0d", k, got[k], want));
+      end else
+        $display("case age_wait head %0d (age %0d): PASS age %0d after %0d cycles", k, ages[k], got[k],
+                 t_out[k] - t_in[k]);
+    end
+    finish_run();
+  endtask
+
   // main
   string test;
   int limit_us;
@@ -3533,6 +3605,7 @@ module rtr_tb;
       "discard": run_discard();
       "routing": run_routing();
       "review": run_review();
+      "age": run_age();
       default: begin
         fail($sformatf("unknown run %s", test));
         $display("BENCH FAIL");
@@ -3542,8 +3615,12 @@ module rtr_tb;
   end
 
   // watchdog
+  // the age run waits longer than the others
   initial begin
-    limit_us = 60;
+    string run_name;
+    run_name = "";
+    void'($value$plusargs("test=%s", run_name));
+    limit_us = (run_name == "age") ? 120 : 60;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1us);
     fail($sformatf("watchdog: run not finished after %0d us of simulated time", limit_us));
