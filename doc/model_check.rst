@@ -253,8 +253,12 @@ Testbench cases
   single-flit packets on VC 0: ``rx_ready`` stays low for the minimum time, nothing is accepted
   beyond the allowance, no body arrives without its head, and every VC returns to its allowance.
 * Receiver reset for one and for two cycles while the partner streams two-flit packets on VC 0:
-  no flit sent before ready fell is accepted after it rises, and every VC returns to its
+  no flit sent before ready fell is accepted after it rises, every packet whose head was not on
+  the output pins by the cycle after the fall is delivered in full, and every VC returns to its
   allowance.
+* Single-flit packet from Y+ to X+, and from X- to NIC0, whose output partner lowers ready for four
+  cycles from cycle 3, 4 or 5 after the head entered: the packet leaves exactly once and intact,
+  three or more cycles after ready rises, and nothing leaves while ready is low.
 * Out-of-range two-flit packet on VC 1, partner's sender reset before its tail, then a valid
   single-flit packet on VC 1 after ready rises: the packet is delivered and the discard event
   counts one.
@@ -265,3 +269,13 @@ Testbench cases
   output is never idle for more than four cycles.
 * Port with VC 1 for X- blocked by an older X+ stream and VC 3 for Y- (pass-over): Y- carries the
   VC 3 packet while X+ streams.
+* Y- with long packets for Y+, X- and Z+ at falling ages, while older streams from X+ and Z- take
+  Y+ and X- in every cycle, and again with the Y+ partner returning no credit in place of the X+
+  stream: Z+ carries the Y- packet with at most four idle cycles between its flits.
+* STATUS read held from the second AXI cycle after an AXI reset of two to five cycles, with the PLL
+  locked and traffic running: the first read returns 0x00000004.
+* X+ and Z- hold 40 and 60 flits for a stalled NIC1 (STARVE_SUM 100) with ``STARVE_CYCLES`` at
+  300, and ``STARVE_HI`` is 99 for 210 cycles, 100 for 50 and then 99 again: the throttle turns on
+  290 to 315 cycles after the last write and not earlier.
+* Heads of ages 100 and 65,000 on one input VC for Z-, whose partner holds ready low for 66,500
+  cycles (run ``age``): both leave with age 65,535.
