@@ -270,8 +270,12 @@ Testbench cases
 * Port with VC 1 for X- blocked by an older X+ stream and VC 3 for Y- (pass-over): Y- carries the
   VC 3 packet while X+ streams.
 * Y- with long packets for Y+, X- and Z+ at falling ages, while older streams from X+ and Z- take
-  Y+ and X- in every cycle, and again with the Y+ partner returning no credit in place of the X+
-  stream: Z+ carries the Y- packet with at most four idle cycles between its flits.
+  Y+ and X- in every cycle, again with the Y+ partner returning no credit in place of the X+
+  stream, and again with every Y+ VC that the Y- head may take out of credit before it arrives:
+  Z+ is idle for at most four cycles in a row while its partner has ready and credit and Y- holds
+  a flit of the Z+ packet taken at its pins seven or more cycles before. Such a flit can be
+  selected from cycle 2 and reaches the Z+ pins five cycles after its selection, so a shorter
+  stay is not counted.
 * STATUS read held from the second AXI cycle after an AXI reset of two to five cycles, with the PLL
   locked and traffic running: the first read returns 0x00000004.
 * X+ and Z- hold 40 and 60 flits for a stalled NIC1 (STARVE_SUM 100) with ``STARVE_CYCLES`` at

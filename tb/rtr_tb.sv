@@ -2273,28 +2273,85 @@ module rtr_tb;
   endtask
 
   // Y- carries three long packets, the oldest for Y+, the next for X- and the youngest for Z+.
-  // Older streams from X+ and Z- then take Y+ and X- in every cycle, or in the credit variant
-  // the Y+ partner returns no credit and only X- is taken. Z+ must keep carrying the Y- packet,
-  // with at most four idle cycles between its flits while Y- holds some of them and Z+ has
-  // its partner's ready.
+  // Older streams from X+ and Z- then take Y+ and X- in every cycle. In the credit variant the
+  // Y+ partner returns no credit and only X- is taken, and in the head variant every Y+ VC the
+  // Y- head may take has run out of credit before it arrives. Z+ must keep carrying the Y-
+  // packet, idle for at most four cycles in a row while Y- holds a selectable flit of it and
+  // the Z+ partner has ready and credit.
   localparam int REFUSAL_WINDOW = 200;
   localparam int REFUSAL_SETTLE = 20;
   localparam int REFUSAL_GAP = 5;
+  localparam int REFUSED_LOST = 0;
+  localparam int REFUSED_CREDIT = 1;
+  localparam int REFUSED_HEAD = 2;
 
-  task automatic two_refusals_case(string name, logic credit_refusal);
+  // A flit taken at the Y- pins in cycle 0 can be selected from cycle 2, and a selection
+  // reaches the Z+ pins five cycles later. An idle Z+ cycle is judged only against flits
+  // taken at least this many cycles before it.
+  localparam int REFUSAL_REACH = 7;
+
+  function automatic logic refusal_credit(int ovc);
+    int view;
+    if (tx_ready[4] !== 1'b1 || tx_ready_run[4] < 8)
+      return 1'b0;
+    view = out_credit[4][ovc];
+    for (int k = 0; k < 8; k++)
+      view -= int'(out_pulses[4][ovc][k]);
+    return view >= 1;
+  endfunction
+
+  function automatic int refusal_fill();
+    tb_coord_t dest;
+    logic [1:0] allowed;
+    int count;
+    dest = dest_for(2, cfg_node, cfg_ring);
+    allowed = route(3, 0, dest, 1'b0, cfg_node, cfg_ring).allowed;
+    if (route(0, 0, dest, 1'b0, cfg_node, cfg_ring).allowed != allowed)
+      return -1;
+    count = 0;
+    for (int v = 0; v < NUM_VC; v++)
+      if (allowed[class_of(v)])
+        count++;
+    for (int k = 0; k < count * ALLOW; k++)
+      void'(push_packet(0, k % NUM_VC, dest, 1'b0, 0, 1));
+    return count * ALLOW;
+  endfunction
+
+  task automatic two_refusals_case(string name, int refusal);
     int seq;
     int start;
-    int buffered;
     int moved;
     int last;
     int gap_max;
-    logic gap_judged;
+    int ovc;
+    int idle;
+    int idle_max;
+    int idle_end;
+    int filled;
+    int held;
+    int blocked;
+    int taken [$];
     logic [31:0] tag;
     logic found;
+    logic ours;
     string verdict;
     wait_quiet(600);
-    if (credit_refusal)
+    if (refusal != REFUSED_LOST)
       hold[2] = 1'b1;
+    verdict = "";
+
+    // Y+ VCs of the head's classes used up
+    if (refusal == REFUSED_HEAD) begin
+      filled = refusal_fill();
+      cycles(filled + 60);
+      held = 0;
+      for (int v = 0; v < NUM_VC; v++)
+        held += sink_occupancy(2, v);
+      if (filled < 0 || held != filled || total_backlog() > 0 || outstanding() > 0)
+        verdict = $sformatf(" Y+ not filled before the Y- head (%0d of %0d flits held, %0d outstanding)",
+                            held, filled, outstanding());
+    end
+
     src_enable[3] = 1'b0;
     void'(push_packet(3, 0, dest_for(2, cfg_node, cfg_ring), 1'b0, 50000, 300));
     void'(push_packet(3, 1, dest_for(1, cfg_node, cfg_ring), 1'b0, 40000, 300));
@@ -2302,47 +2359,61 @@ module rtr_tb;
     @(posedge clk);
     src_enable[3] <= 1'b1;
     start = int'(cycle) + 31;
-    buffered = 0;
     moved = 0;
     last = -1;
     gap_max = 0;
-    gap_judged = 1'b0;
+    ovc = -1;
+    idle = 0;
+    idle_max = 0;
+    idle_end = -1;
+    blocked = 0;
     while (int'(cycle) < start + REFUSAL_WINDOW) begin
       @(posedge clk);
       if (int'(cycle) == start - 1) begin
-        if (!credit_refusal)
+        if (refusal == REFUSED_LOST)
           void'(push_packet(0, 0, dest_for(2, cfg_node, cfg_ring), 1'b0, 65000, 400));
         void'(push_packet(5, 0, dest_for(1, cfg_node, cfg_ring), 1'b0, 65000, 400));
       end
-      if (rx_valid[3] === 1'b1 && rx_ready[3] === 1'b1 && rx_vc[3] == 3'd2)
-        buffered++;
+      if (take[2])
+        blocked++;
+      ours = 1'b0;
       if (take[4]) begin
         tag = flit_tag(tx_flit[4], found);
-        if (found && tag[23:21] == 3'd3 && tag[20:18] == 3'd2 && int'(tag[17:6]) == seq) begin
-          buffered--;
-          if (int'(cycle) >= start + REFUSAL_SETTLE)
-            moved++;
-          if (int'(cycle) >= start && last >= 0 && gap_judged && int'(cycle) - last > gap_max)
-            gap_max = int'(cycle) - last;
-          last = int'(cycle);
-          gap_judged = 1'b1;
-        end
+        ours = found && tag[23:21] == 3'd3 && tag[20:18] == 3'd2 && int'(tag[17:6]) == seq;
       end
-      if (buffered == 0 || tx_ready[4] !== 1'b1)
-        gap_judged = 1'b0;
-    end
-    if (gap_judged && int'(cycle) - last > gap_max)
-      gap_max = int'(cycle) - last;
+      if (ours) begin
+        void'(taken.pop_front());
+        ovc = int'(tx_vc[4]);
+        if (int'(cycle) >= start + REFUSAL_SETTLE)
+          moved++;
+        if (int'(cycle) >= start && last >= 0 && int'(cycle) - last > gap_max)
+          gap_max = int'(cycle) - last;
+        last = int'(cycle);
+      end
 
-    verdict = "";
-    if (moved == 0)
+      // idle Z+ cycles with a selectable Y- flit
+      if (take[4] || int'(cycle) < start || ovc < 0 || taken.size() == 0 ||
+          int'(cycle) - taken[0] < REFUSAL_REACH || !refusal_credit(ovc))
+        idle = 0;
+      else if (++idle > idle_max) begin
+        idle_max = idle;
+        idle_end = int'(cycle);
+      end
+      if (rx_valid[3] === 1'b1 && rx_ready[3] === 1'b1 && rx_vc[3] == 3'd2)
+        taken.push_back(int'(cycle));
+    end
+
+    if (verdict == "" && refusal == REFUSED_HEAD && blocked > 0)
+      verdict = $sformatf(" Y+ carried %0d flits while none of its VCs had credit", blocked);
+    if (verdict == "" && moved == 0)
       verdict = $sformatf(" Y- sent no flit to Z+ in cycles %0d to %0d after the older streams started",
                           REFUSAL_SETTLE, REFUSAL_WINDOW);
-    else if (gap_max > REFUSAL_GAP)
-      verdict = $sformatf(" %0d flits to Z+, gap of %0d cycles between two of them", moved, gap_max);
+    else if (verdict == "" && idle_max > REFUSAL_GAP - 1)
+      verdict = $sformatf(" %0d flits to Z+, idle for %0d cycles up to cycle %0d while Y- held a selectable flit for it",
+                          moved, idle_max, idle_end);
     if (verdict == "")
-      $display("case %s: PASS %0d flits to Z+ in %0d cycles, longest gap %0d cycles", name, moved,
-               REFUSAL_WINDOW - REFUSAL_SETTLE, gap_max);
+      $display("case %s: PASS %0d flits to Z+ in %0d cycles, longest gap %0d cycles, at most %0d idle with a selectable flit",
+               name, moved, REFUSAL_WINDOW - REFUSAL_SETTLE, gap_max, idle_max);
     else begin
       $display("case %s: FAIL%s", name, verdict);
       fail($sformatf("case %s:%s", name, verdict));
@@ -2421,8 +2492,9 @@ module rtr_tb;
         fail("lost head: the younger X+ packet overtook the older stream");
     end
     expect_no_gap(0, 0, 159, "lost head");
-    two_refusals_case("two_refused", 1'b0);
-    two_refusals_case("two_refused_credit", 1'b1);
+    two_refusals_case("two_refused", REFUSED_LOST);
+    two_refusals_case("two_refused_credit", REFUSED_CREDIT);
+    two_refusals_case("two_refused_head", REFUSED_HEAD);
     finish_run();
   endtask
 
