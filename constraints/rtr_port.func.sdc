@@ -37,8 +37,8 @@ set_output_delay {*}$outside -min 0 $link_outputs
 # switch allocator
 set_output_delay {*}$outside -max 625 [get_ports {req_* cr_count[*] cr_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {req_* cr_count[*] cr_ready}]
-set_input_delay {*}$outside -max 200 [get_ports {gnt_* hint_head[*] hint_body[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {gnt_* hint_head[*] hint_body[*]}]
+set_input_delay {*}$outside -max 200 [get_ports {gnt_* hint_head[*] hint_idle[*] hint_body[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {gnt_* hint_head[*] hint_idle[*] hint_body[*]}]
 
 # crossbar
 set_output_delay {*}$outside -max 625 [get_ports xo_*]

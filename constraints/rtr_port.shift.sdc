@@ -40,7 +40,7 @@ set_output_delay {*}$outside -min 0 $link_outputs
 # spine side
 # The crossbar inputs keep the functional minimum of 60 ps, from the source partition's
 # register and the selector.
-set spine_inputs [get_ports {gnt_* hint_head[*] hint_body[*] throttle cfg_node[*] cfg_ring[*] port_id[*] rst_n}]
+set spine_inputs [get_ports {gnt_* hint_head[*] hint_idle[*] hint_body[*] throttle cfg_node[*] cfg_ring[*] port_id[*] rst_n}]
 set_input_delay {*}$outside -max 4000 [get_ports xi_*]
 set_input_delay {*}$outside -min 60 [get_ports xi_*]
 set spine_outputs [get_ports {req_* cr_count[*] cr_ready xo_* occ_avg[*] ev_*}]

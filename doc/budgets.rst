@@ -81,7 +81,7 @@ mid-height of the spine, up to about 200 um from the farthest partition pin.
      - 100
      - 525
      - 625
-   * - ``gnt_valid``, ``gnt_ovc``, ``hint_head``, ``hint_body``
+   * - ``gnt_valid``, ``gnt_ovc``, ``hint_head``, ``hint_idle``, ``hint_body``
      - in
      - 575
      - 100

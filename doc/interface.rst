@@ -434,8 +434,8 @@ The table gives the outcome wherever two requests meet on one resource, address 
      - outcome
    * - two heads for one output in one cycle
      - the older (by packet age) is granted. The other port sees its loss two cycles later, its
-       request of the following cycle is dropped, and it selects again without that output for one
-       selection
+       request of the following cycle is dropped, and it selects again passing over that output
+       until the output is seen idle or 16 cycles pass (specification, VC selection)
    * - equal ages
      - the lower port number wins (X+ first, NIC1 last), and within a port the lower VC number
    * - a credit return and a grant on one output VC in one cycle
@@ -449,7 +449,8 @@ The table gives the outcome wherever two requests meet on one resource, address 
        the next cycle on the bound VC. If the head lost, the body's request is dropped and both are
        selected again
    * - a body or tail for an output whose partner's ready is low
-     - granted and discarded by the output stage, and the tail frees the output VC
+     - not granted until ready has risen. The rest of a packet cut by the fall is then granted and
+       discarded by the output stage, and its tail frees the output VC
    * - a flit offered while ``rx_ready`` is low
      - ignored, with no credit and no count
    * - a flit beyond the sender's credits, on a VC at or above ``NUM_VC``, or a body without its

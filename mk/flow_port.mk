@@ -59,7 +59,9 @@ $(port_results)/1_synth.odb: $(PORT_NETLIST) constraints/rtr_port.func.sdc $(POR
 	$(port_orfs) do-1_synth
 
 # outline
-# Skipped when PORT_OUTLINE names a frozen outline.
+# The partition keeps the planned outline; PORT_OUTLINE= on the command line sizes it from the
+# synthesized area instead.
+PORT_OUTLINE ?= flow/rtr_port/outline.mk
 ifeq ($(PORT_OUTLINE),)
 $(PORT_BUILD)/outline.mk: $(port_results)/1_synth.odb $(PORT_FLOW)/outline.tcl $(PORT_BUILD)/settings/floorplan.mk
 	$(port_orfs) run RUN_SCRIPT=$(abspath $(PORT_FLOW)/outline.tcl) RUN_LOG_NAME_STEM=outline \

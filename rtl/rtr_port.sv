@@ -38,6 +38,7 @@ module rtr_port
   input  logic                        gnt_valid,
   input  logic [2:0]                  gnt_ovc,
   input  logic [2*NUM_PORTS-1:0]      hint_head,
+  input  logic [NUM_PORTS-1:0]        hint_idle,
   input  logic [NUM_VC-1:0]           hint_body,
 
   output logic                        xo_valid,
@@ -188,6 +189,7 @@ module rtr_port
     .rst_n        (rst_q),
     .throttle     (throttle),
     .hint_head    (hint_head),
+    .hint_idle    (hint_idle),
     .hint_body    (hint_body),
     .gnt_valid    (gnt_valid),
     .wr_valid     (wr_valid),

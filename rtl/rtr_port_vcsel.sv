@@ -5,6 +5,7 @@ module rtr_port_vcsel
   input  logic                       rst_n,
   input  logic                       throttle,
   input  logic [2*NUM_PORTS-1:0]     hint_head,
+  input  logic [NUM_PORTS-1:0]       hint_idle,
   input  logic [NUM_VC-1:0]          hint_body,
   input  logic                       gnt_valid,
 
@@ -129,14 +130,18 @@ module rtr_port_vcsel
   assign lost = late_valid && !gnt_valid;
 
   // outputs passed over, kept for PASS_HOLD cycles after the last loss
+  // An output that the allocator saw idle leaves the set at once. The lost output of this
+  // cycle stays in it, since it was refused in the cycle that the idle hint reports.
   localparam int PASS_HOLD = 16;
   localparam int HOLD_W = $clog2(PASS_HOLD);
 
   logic [NUM_PORTS-1:0] pass;
+  logic [NUM_PORTS-1:0] pass_live;
   logic [NUM_PORTS-1:0] pass_late;
-  logic [HOLD_W-1:0] pass_hold;
+  logic [HOLD_W-1:0]    pass_hold;
 
-  assign pass_late = pass | (NUM_PORTS'(1) << late_out);
+  assign pass_live = pass & ~hint_idle;
+  assign pass_late = pass_live | (NUM_PORTS'(1) << late_out);
 
   // per-vc state, speculative and committed
   logic [RING_W-1:0]   s_rp [NUM_VC];
@@ -220,7 +225,7 @@ module rtr_port_vcsel
     assign c_head_ok = (c_cls[v][0] && hint_head[{c_out[v], 1'b0}])
                        || (c_cls[v][1] && hint_head[{c_out[v], 1'b1}]);
     assign s_elig[v] = (s_cnt[v] != '0) && (s_head[v] ? s_head_ok : hint_body[v])
-                       && !pass[s_out[v]];
+                       && !pass_live[s_out[v]];
     assign c_elig[v] = (c_cnt[v] != '0) && (c_head[v] ? c_head_ok : hint_body[v])
                        && !pass_late[c_out[v]];
     assign s_ages[AGE_W*v +: AGE_W] = s_age[v];
@@ -449,6 +454,7 @@ module rtr_port_vcsel
     end else if (!(|s_pick) || pass_hold == '0) begin
       pass <= '0;
     end else begin
+      pass <= pass_live;
       pass_hold <= pass_hold - 1'b1;
     end
   end

@@ -1,5 +1,5 @@
-// The head hint is held in one register copy for each row of two partitions (ports 2r and
-// 2r+1), so that each copy can stand near the row that reads it.
+// The head and idle hints are held in one register copy for each row of two partitions (ports
+// 2r and 2r+1), so that each copy can stand near the row that reads it.
 module rtr_swalloc
   import rtr_pkg::*;
 #(
@@ -21,6 +21,7 @@ module rtr_swalloc
   output logic [NUM_PORTS*3-1:0]          gnt_ovc,
   output logic [NUM_PORTS*NUM_PORTS-1:0]  xsel,
   output logic [HINT_ROWS*NUM_PORTS*2-1:0] hint_head,
+  output logic [HINT_ROWS*NUM_PORTS-1:0]  hint_idle,
   output logic [NUM_PORTS*NUM_VC-1:0]     hint_body
 );
 
@@ -278,6 +279,8 @@ module rtr_swalloc
   end
 
   // one winner per output
+  logic [NUM_PORTS-1:0] idle;
+
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -290,6 +293,7 @@ module rtr_swalloc
         end
         winner[o*NUM_PORTS+p] = win;
       end
+      idle[o] = ~|winner[o*NUM_PORTS +: NUM_PORTS];
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       granted[p] = 1'b0;
@@ -435,6 +439,7 @@ module rtr_swalloc
       select_q <= '0;
       xsel <= '0;
       hint_head <= '0;
+      hint_idle <= '0;
       hint_body <= '0;
     end else begin
       drop_q <= lost;
@@ -443,6 +448,7 @@ module rtr_swalloc
       select_q <= winner;
       xsel <= select_q;
       hint_head <= {HINT_ROWS{head_ok}};
+      hint_idle <= {HINT_ROWS{idle}};
       hint_body <= bind_ok;
     end
   end

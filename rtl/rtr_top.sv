@@ -222,6 +222,7 @@ module rtr_top
   // head hint, one copy for each row of two partitions
   localparam int HINT_ROWS = NUM_PORTS / 2;
   logic [HINT_ROWS*NUM_PORTS*2-1:0] hint_head;
+  logic [HINT_ROWS*NUM_PORTS-1:0] hint_idle;
   logic [NUM_PORTS*NUM_VC-1:0] hint_body;
   logic [NUM_PORTS*3*NUM_VC-1:0] cr_count;
   logic [NUM_PORTS-1:0] cr_ready;
@@ -310,6 +311,7 @@ module rtr_top
     .gnt_valid  (gnt_valid[0]),
     .gnt_ovc    (gnt_ovc[0*3 +: 3]),
     .hint_head  (hint_head[0*NUM_PORTS*2 +: NUM_PORTS*2]),
+    .hint_idle  (hint_idle[0*NUM_PORTS +: NUM_PORTS]),
     .hint_body  (hint_body[0*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[0]),
     .xo_head    (xo_head[0]),
@@ -369,6 +371,7 @@ module rtr_top
     .gnt_valid  (gnt_valid[1]),
     .gnt_ovc    (gnt_ovc[1*3 +: 3]),
     .hint_head  (hint_head[0*NUM_PORTS*2 +: NUM_PORTS*2]),
+    .hint_idle  (hint_idle[0*NUM_PORTS +: NUM_PORTS]),
     .hint_body  (hint_body[1*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[1]),
     .xo_head    (xo_head[1]),
@@ -428,6 +431,7 @@ module rtr_top
     .gnt_valid  (gnt_valid[2]),
     .gnt_ovc    (gnt_ovc[2*3 +: 3]),
     .hint_head  (hint_head[1*NUM_PORTS*2 +: NUM_PORTS*2]),
+    .hint_idle  (hint_idle[1*NUM_PORTS +: NUM_PORTS]),
     .hint_body  (hint_body[2*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[2]),
     .xo_head    (xo_head[2]),
@@ -487,6 +491,7 @@ module rtr_top
     .gnt_valid  (gnt_valid[3]),
     .gnt_ovc    (gnt_ovc[3*3 +: 3]),
     .hint_head  (hint_head[1*NUM_PORTS*2 +: NUM_PORTS*2]),
+    .hint_idle  (hint_idle[1*NUM_PORTS +: NUM_PORTS]),
     .hint_body  (hint_body[3*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[3]),
     .xo_head    (xo_head[3]),
@@ -546,6 +551,7 @@ module rtr_top
     .gnt_valid  (gnt_valid[4]),
     .gnt_ovc    (gnt_ovc[4*3 +: 3]),
     .hint_head  (hint_head[2*NUM_PORTS*2 +: NUM_PORTS*2]),
+    .hint_idle  (hint_idle[2*NUM_PORTS +: NUM_PORTS]),
     .hint_body  (hint_body[4*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[4]),
     .xo_head    (xo_head[4]),
@@ -605,6 +611,7 @@ module rtr_top
     .gnt_valid  (gnt_valid[5]),
     .gnt_ovc    (gnt_ovc[5*3 +: 3]),
     .hint_head  (hint_head[2*NUM_PORTS*2 +: NUM_PORTS*2]),
+    .hint_idle  (hint_idle[2*NUM_PORTS +: NUM_PORTS]),
     .hint_body  (hint_body[5*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[5]),
     .xo_head    (xo_head[5]),
@@ -664,6 +671,7 @@ module rtr_top
     .gnt_valid  (gnt_valid[6]),
     .gnt_ovc    (gnt_ovc[6*3 +: 3]),
     .hint_head  (hint_head[3*NUM_PORTS*2 +: NUM_PORTS*2]),
+    .hint_idle  (hint_idle[3*NUM_PORTS +: NUM_PORTS]),
     .hint_body  (hint_body[6*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[6]),
     .xo_head    (xo_head[6]),
@@ -723,6 +731,7 @@ module rtr_top
     .gnt_valid  (gnt_valid[7]),
     .gnt_ovc    (gnt_ovc[7*3 +: 3]),
     .hint_head  (hint_head[3*NUM_PORTS*2 +: NUM_PORTS*2]),
+    .hint_idle  (hint_idle[3*NUM_PORTS +: NUM_PORTS]),
     .hint_body  (hint_body[7*NUM_VC +: NUM_VC]),
     .xo_valid   (xo_valid[7]),
     .xo_head    (xo_head[7]),
@@ -764,6 +773,7 @@ module rtr_top
     .gnt_ovc    (gnt_ovc),
     .xsel       (xsel),
     .hint_head  (hint_head),
+    .hint_idle  (hint_idle),
     .hint_body  (hint_body)
   );
 

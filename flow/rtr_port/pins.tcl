@@ -105,7 +105,7 @@ set crossbar [concat \
   [interleave [port_names {xo_flit*}] [port_names {xi_flit*}]]]
 set spine [concat \
   [port_names {req_valid req_out* req_vc* req_head req_tail req_class* req_age*}] \
-  [port_names {gnt_valid gnt_ovc* hint_head* hint_body* cr_count* cr_ready}] \
+  [port_names {gnt_valid gnt_ovc* hint_head* hint_idle* hint_body* cr_count* cr_ready}] \
   $crossbar \
   [port_names {occ_avg* ev_corr ev_uncorr ev_discard throttle cfg_node* cfg_ring* port_id* rst_n}] \
   [port_names {scan_en scan_in* scan_out*}]]
