@@ -243,3 +243,51 @@ age) was reviewed in the same way before it was built. Three cases were worked t
      - None with two classes. The limitation stands and its cost is measured.
      - the workload's enter_crossing permutation (3197 Gb/s with credits returned at once; a
        longer credit loop is not measured)
+
+Review of the pass-over set and the hold queue
+==============================================
+
+Two changes to the allocation pipeline were reviewed in the same way after they were built: the
+pass-over set of the VC selection and the output stage's hold queue (specification, VC selection
+and Output stage). The review worked cases through the RTL cycle by cycle and ran its own stress
+cases in the testbench: six seeds of 300 receiver resets on one output, 1 to 4 cycles long,
+under traffic on every port and VC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - NIC0 holds heads for X+, Y+ and Z+. Its X+ head loses to the last flit of another port's
+       packet, so X+ joins its pass-over set, and X+ then has no other request. NIC0 passes over X+
+       while it tries its refused Y+ and Z+ heads, and X+ stands idle for 6 cycles while NIC0 holds
+       a grantable head for it (8 with a fourth refused output), against the bound of four.
+     - serious
+     - The allocator registers for each output whether it granted nothing (``hint_idle``), and a
+       port drops an idle output from its set in the next cycle.
+     - passover run, case idle_output
+   * - P2
+     - The interface's rows on two heads for one output and on a body for an output whose ready
+       is low, the protocol model's rule 4 and the allocation model still described the old
+       pass-over and the discard of bodies while ready is low.
+     - minor
+     - The rows and rule 4 describe the present design, and the allocation model holds the
+       pass-over set.
+     - ``make model``
+
+The review found sound the hold queue's depth of three (ready low for two and three cycles, a
+rise in the cycle of an arrival, a fall soon after a rise and a core reset), the order of flits
+within a VC, the allocator's credit view once the queue has drained, the cut and open flags with
+held flits, the ages of held heads, the zero-load latency of 7 cycles, the credit return of 6
+cycles, 3,200 Gb/s on a permutation, and the deadlock argument of the dateline classes. In the
+stress cases the queue never held more than three flits, no packet vanished or was reordered, and
+no assertion fired. The assertion on the queue's room fires with two entries. A loss at a new
+output restarts the one timer of the set, so an output refused first can wait up to about 16
+cycles for each further refused output before it is tried again. The queue's write selects fan
+out to 978 flops, and the output stage's worst path at synthesis fell from 67 to 41 ps of slack;
+the partition's layout is judged by its own sign-off run.
