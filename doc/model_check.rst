@@ -276,6 +276,11 @@ Testbench cases
   a flit of the Z+ packet taken at its pins seven or more cycles before. Such a flit can be
   selected from cycle 2 and reaches the Z+ pins five cycles after its selection, so a shorter
   stay is not counted.
+* X- with a 66-flit packet for X+, Y- and Z- with 220-flit packets for Y+ and Z+, all of age
+  1000, then NIC0 with four-flit packets of age 0 for X+, Y+ and Z+, again with one more for Z-
+  while Y+ streams to Z-: once the X- packet has ended, X+ carries the NIC0 packet and is idle for
+  at most four cycles while NIC0 is granted nothing and holds the head, taken at its pins seven or
+  more cycles before, with a free X+ VC of its class that has credit.
 * STATUS read held from the second AXI cycle after an AXI reset of two to five cycles, with the PLL
   locked and traffic running: the first read returns 0x00000004.
 * X+ and Z- hold 40 and 60 flits for a stalled NIC1 (STARVE_SUM 100) with ``STARVE_CYCLES`` at

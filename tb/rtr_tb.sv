@@ -2290,13 +2290,13 @@ module rtr_tb;
   // taken at least this many cycles before it.
   localparam int REFUSAL_REACH = 7;
 
-  function automatic logic refusal_credit(int ovc);
+  function automatic logic refusal_credit(int o, int ovc);
     int view;
-    if (tx_ready[4] !== 1'b1 || tx_ready_run[4] < 8)
+    if (tx_ready[o] !== 1'b1 || tx_ready_run[o] < 8)
       return 1'b0;
-    view = out_credit[4][ovc];
+    view = out_credit[o][ovc];
     for (int k = 0; k < 8; k++)
-      view -= int'(out_pulses[4][ovc][k]);
+      view -= int'(out_pulses[o][ovc][k]);
     return view >= 1;
   endfunction
 
@@ -2393,7 +2393,7 @@ module rtr_tb;
 
       // idle Z+ cycles with a selectable Y- flit
       if (take[4] || int'(cycle) < start || ovc < 0 || taken.size() == 0 ||
-          int'(cycle) - taken[0] < REFUSAL_REACH || !refusal_credit(ovc))
+          int'(cycle) - taken[0] < REFUSAL_REACH || !refusal_credit(4, ovc))
         idle = 0;
       else if (++idle > idle_max) begin
         idle_max = idle;
@@ -2419,6 +2419,116 @@ module rtr_tb;
       fail($sformatf("case %s:%s", name, verdict));
     end
     hold[2] = 1'b0;
+    wait_quiet(3000);
+  endtask
+
+  // X- sends a packet for X+ while Y- and Z- send longer ones for Y+ and Z+, all of them old.
+  // NIC0 then gets young packets for X+, Y+ and Z+, and in the variant one for Z- while an old
+  // stream from Y+ holds Z-. The NIC0 X+ head loses to the last X- flit and its other heads are
+  // refused. Once the X- packet has ended, X+ must carry the NIC0 packet, idle for at most four
+  // cycles in a row while NIC0 is granted nothing and holds the head with a free X+ VC of its
+  // class that has credit.
+  localparam int IDLE_OUTPUT_LENGTH = 66;
+  localparam int IDLE_OUTPUT_STREAM = 220;
+  localparam int IDLE_OUTPUT_WINDOW = 300;
+
+  // While X+ is busy, the NIC0 X+ head comes round every seven cycles with three refused heads
+  // and every nine with four, so the variant starts NIC0 three cycles earlier to have that head
+  // lose to the last X- flit again.
+  localparam int IDLE_OUTPUT_DELAY = 30;
+  localparam int IDLE_OUTPUT_DELAY_FOUR = 27;
+
+  function automatic logic idle_output_credit(logic [1:0] allowed);
+    for (int u = 0; u < NUM_VC; u++)
+      if (allowed[class_of(u)] && !out_open[0][u] && refusal_credit(0, u))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic idle_output_case(string name, logic fourth, int delay);
+    int seq;
+    int stream_seq;
+    int start;
+    int taken;
+    int tail_at;
+    int head_at;
+    int idle;
+    int idle_max;
+    int idle_end;
+    logic [1:0] allowed;
+    logic [31:0] tag;
+    logic found;
+    logic granted;
+    string verdict;
+    wait_quiet(600);
+    verdict = "";
+
+    // old streams
+    stream_seq = push_packet(1, 0, dest_for(0, cfg_node, cfg_ring), 1'b0, 1000, IDLE_OUTPUT_LENGTH);
+    void'(push_packet(3, 0, dest_for(2, cfg_node, cfg_ring), 1'b0, 1000, IDLE_OUTPUT_STREAM));
+    void'(push_packet(5, 0, dest_for(4, cfg_node, cfg_ring), 1'b0, 1000, IDLE_OUTPUT_STREAM));
+    if (fourth)
+      void'(push_packet(2, 0, dest_for(5, cfg_node, cfg_ring), 1'b0, 1000, IDLE_OUTPUT_STREAM));
+    cycles(delay);
+
+    // young NIC0 packets
+    seq = push_packet(6, 0, dest_for(0, cfg_node, cfg_ring), 1'b0, 0, 4);
+    void'(push_packet(6, 1, dest_for(2, cfg_node, cfg_ring), 1'b0, 0, 4));
+    void'(push_packet(6, 2, dest_for(4, cfg_node, cfg_ring), 1'b0, 0, 4));
+    if (fourth)
+      void'(push_packet(6, 3, dest_for(5, cfg_node, cfg_ring), 1'b0, 0, 4));
+    allowed = route(6, 0, dest_for(0, cfg_node, cfg_ring), 1'b0, cfg_node, cfg_ring).allowed;
+
+    start = int'(cycle);
+    taken = -1;
+    tail_at = -1;
+    head_at = -1;
+    idle = 0;
+    idle_max = 0;
+    idle_end = -1;
+    while (head_at < 0 && int'(cycle) < start + IDLE_OUTPUT_WINDOW) begin
+      @(posedge clk);
+      if (take[0]) begin
+        tag = flit_tag(tx_flit[0], found);
+        if (found && tag[23:21] == 3'd1 && int'(tag[17:6]) == stream_seq && tx_tail[0])
+          tail_at = int'(cycle);
+        if (found && tag[23:21] == 3'd6 && tag[20:18] == 3'd0 && int'(tag[17:6]) == seq && tx_head[0])
+          head_at = int'(cycle);
+      end
+      granted = 1'b0;
+      for (int o = 0; o < NUM_PORTS; o++)
+        if (take[o]) begin
+          tag = flit_tag(tx_flit[o], found);
+          if (found && tag[23:21] == 3'd6)
+            granted = 1'b1;
+        end
+
+      // idle X+ cycles with a grantable NIC0 head and no NIC0 grant
+      if (take[0] || granted || tail_at < 0 || int'(cycle) <= tail_at || taken < 0 ||
+          int'(cycle) - taken < REFUSAL_REACH || !idle_output_credit(allowed))
+        idle = 0;
+      else if (++idle > idle_max) begin
+        idle_max = idle;
+        idle_end = int'(cycle);
+      end
+      if (rx_valid[6] === 1'b1 && rx_ready[6] === 1'b1 && rx_vc[6] == 3'd0 && rx_head[6] === 1'b1)
+        taken = int'(cycle);
+    end
+
+    if (head_at < 0 || tail_at < 0)
+      verdict = $sformatf(" X+ carried no NIC0 head or no X- tail within %0d cycles", IDLE_OUTPUT_WINDOW);
+    else if (head_at < tail_at)
+      verdict = $sformatf(" NIC0 head on X+ at cycle %0d, before the X- tail at %0d", head_at, tail_at);
+    else if (idle_max > REFUSAL_GAP - 1)
+      verdict = $sformatf(" X+ idle for %0d cycles up to cycle %0d while NIC0 held a grantable head for it and was granted nothing",
+                          idle_max, idle_end);
+    if (verdict == "")
+      $display("case %s: PASS NIC0 head on X+ %0d cycles after the X- tail, at most %0d idle with a grantable head",
+               name, head_at - tail_at, idle_max);
+    else begin
+      $display("case %s: FAIL%s", name, verdict);
+      fail($sformatf("case %s:%s", name, verdict));
+    end
     wait_quiet(3000);
   endtask
 
@@ -2495,6 +2605,8 @@ module rtr_tb;
     two_refusals_case("two_refused", REFUSED_LOST);
     two_refusals_case("two_refused_credit", REFUSED_CREDIT);
     two_refusals_case("two_refused_head", REFUSED_HEAD);
+    idle_output_case("idle_output", 1'b0, IDLE_OUTPUT_DELAY);
+    idle_output_case("idle_output_four", 1'b1, IDLE_OUTPUT_DELAY_FOUR);
     finish_run();
   endtask
 
