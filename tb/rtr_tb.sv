@@ -521,6 +521,8 @@ module rtr_tb;
   bit may_cut [NUM_PORTS][NUM_VC][4096];
   logic ready_seen [NUM_PORTS];
   int cut_window [NUM_PORTS];
+  int last_fall [NUM_PORTS];
+  int out_seq [NUM_PORTS][NUM_VC];
   logic flush_armed;
   logic active_before [NUM_PORTS];
   int next_seq [NUM_PORTS][NUM_VC];
@@ -762,7 +764,9 @@ module rtr_tb;
     int ovc;
     int sp;
     int sv;
+    int at;
     trace_t event_item;
+    at = 0;
     ovc = int'(tx_vc[o]);
     delivered[o]++;
     if (ovc >= NUM_VC) begin
@@ -809,25 +813,46 @@ module rtr_tb;
             return;
           end
 
-          // packets skipped on this input VC are lost
-          for (int k = 0; k < later; k++)
-            if (expected[sp][sv][k].entry.head && !may_cut[sp][sv][expected[sp][sv][k].seq])
-              fail($sformatf("output %0d: packet of port %0d VC %0d seq %0d for output %0d lost, seq %0d came after it",
-                             o, sp, sv, expected[sp][sv][k].seq, expected[sp][sv][k].out, tag[17:6]));
-          repeat (later)
-            void'(expected[sp][sv].pop_front());
+          // Packets skipped on this input VC are lost, unless the partner of their own output
+          // lowered ready after they arrived. Such a packet may wait in that output's hold queue
+          // while later ones of its VC leave on other outputs, so it stays expected.
+          begin
+            expect_t kept [$];
+            for (int k = 0; k < later; k++) begin
+              if (int'(expected[sp][sv][k].out) != o && last_fall[expected[sp][sv][k].out] >= int'(expected[sp][sv][k].t_in)
+                  && !may_cut[sp][sv][expected[sp][sv][k].seq]) begin
+                kept.push_back(expected[sp][sv][k]);
+                continue;
+              end
+              if (expected[sp][sv][k].entry.head && !may_cut[sp][sv][expected[sp][sv][k].seq])
+                fail($sformatf("output %0d: packet of port %0d VC %0d seq %0d for output %0d lost, seq %0d came after it",
+                               o, sp, sv, expected[sp][sv][k].seq, expected[sp][sv][k].out, tag[17:6]));
+            end
+            repeat (later)
+              void'(expected[sp][sv].pop_front());
+            at = kept.size();
+            while (kept.size() > 0)
+              expected[sp][sv].push_front(kept.pop_back());
+          end
         end
       end
-      check_class_zero_first(o, ovc, expected[sp][sv][0], sp, sv);
+      check_class_zero_first(o, ovc, expected[sp][sv][at], sp, sv);
       out_open[o][ovc] = !tx_tail[o];
       out_port[o][ovc] = sp;
       out_vc[o][ovc] = sv;
+      out_seq[o][ovc] = int'(tag[17:6]);
     end else begin
       if (!out_open[o][ovc])
         return;
       sp = out_port[o][ovc];
       sv = out_vc[o][ovc];
-      if (expected[sp][sv].size() == 0 || expected[sp][sv][0].entry.head) begin
+
+      // the packet's next flit, behind any packet held on another output
+      while (at < expected[sp][sv].size() && int'(expected[sp][sv][at].seq) != out_seq[o][ovc]
+             && int'(expected[sp][sv][at].out) != o)
+        at++;
+      if (at == expected[sp][sv].size()) at = 0;
+      if (expected[sp][sv].size() == 0 || expected[sp][sv][at].entry.head) begin
         if (!tolerant)
           fail($sformatf("output %0d VC %0d: flit of port %0d VC %0d beyond its packet", o, ovc, sp, sv));
         out_open[o][ovc] = 1'b0;
@@ -836,9 +861,9 @@ module rtr_tb;
       if (tx_tail[o])
         out_open[o][ovc] = 1'b0;
     end
-    compare(o, ovc, expected[sp][sv][0], sp, sv);
+    compare(o, ovc, expected[sp][sv][at], sp, sv);
     if (trace_on) begin
-      tag = flit_tag(expected[sp][sv][0].entry.flit, found);
+      tag = flit_tag(expected[sp][sv][at].entry.flit, found);
       event_item.when = cycle;
       event_item.out = 3'(o);
       event_item.ovc = 3'(ovc);
@@ -851,7 +876,7 @@ module rtr_tb;
       event_item.poison = tx_poison[o];
       trace.push_back(event_item);
     end
-    void'(expected[sp][sv].pop_front());
+    expected[sp][sv].delete(at);
   endfunction
 
   // When the partner's ready falls in cycle T, only the packets that were open on the output or
@@ -864,12 +889,17 @@ module rtr_tb;
     int sv;
     if (ready_seen[o] && tx_ready[o] !== 1'b1) begin
       cut_window[o] = 2;
+      last_fall[o] = int'(cycle);
       for (int u = 0; u < NUM_VC; u++)
         if (out_open[o][u]) begin
           sp = out_port[o][u];
           sv = out_vc[o][u];
           if (expected[sp][sv].size() > 0 && !expected[sp][sv][0].entry.head)
             may_cut[sp][sv][expected[sp][sv][0].seq] = 1'b1;
+
+          // the rest of the open packet has not reached the input pins yet
+          if (expected[sp][sv].size() == 0 && in_open[sp][sv] && int'(in_head[sp][sv].out) == o)
+            may_cut[sp][sv][in_head[sp][sv].seq] = 1'b1;
         end
     end
     ready_seen[o] = (tx_ready[o] === 1'b1);
@@ -3719,6 +3749,7 @@ module rtr_tb;
       tx_ready_run[p] = 0;
       ready_seen[p] = 1'b0;
       cut_window[p] = 0;
+      last_fall[p] = -1;
       idle_run[p] = 0;
       for (int k = 0; k < HISTORY; k++) begin
         accepted_history[p][k] = 0;
