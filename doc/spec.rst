@@ -374,16 +374,16 @@ to another drop. On a loss seen in cycle c+2 the port restores all VCs to their 
 which undoes the requests of c and c+1, and selects again in the same cycle.
 
 A refused output must not hold up the port's other VCs, so each port keeps a pass-over set of
-outputs. A loss adds the lost request's output to it, and every selection passes over the VCs
-whose front flit goes to an output in the set, the replay after the loss included. The allocator
-registers for each output whether it granted nothing in the cycle (``hint_idle``, one copy per
-row like ``hint_head``), and an output that was idle leaves the set in the next cycle, except the
-output of a loss seen in that cycle. The set is cleared 16 cycles (``PASS_HOLD``) after the last
-loss that added to it, and at once when a selection finds no VC left, so a port with nothing else
-to send tries the refused outputs again in the next cycle. With front flits for k refused outputs
-a port learns them one loss at a time, two cycles each, and then keeps the other outputs busy. A
-refused output that stays busy is tried again at the latest 17 cycles after the port's last loss.
-The flits of a VC cannot overtake one another.
+outputs. A loss adds the lost request's output to it, and every selection, the replay after the
+loss included, passes over the VCs whose front flit goes to an output in the set, as long as
+another VC is eligible. When only passed-over VCs are eligible, the oldest of them is selected,
+so a port with nothing else to send keeps requesting its refused outputs. The allocator registers
+for each output whether it granted nothing in the cycle (``hint_idle``, one copy per row like
+``hint_head``), and an output that was idle leaves the set in the next cycle, except the output
+of a loss seen in that cycle. The set is cleared 16 cycles (``PASS_HOLD``) after the last loss,
+so a refused output that stays busy is tried again at the latest 17 cycles after the port's last
+loss. With front flits for k refused outputs a port learns them one loss at a time, two cycles
+each, and then keeps the other outputs busy. The flits of a VC cannot overtake one another.
 
 Arbitration
 -----------

@@ -159,6 +159,10 @@ module rtr_port_vcsel
   logic [AGE_W-1:0]    s_age [NUM_VC];
   logic [AGE_W-1:0]    c_age [NUM_VC];
 
+  logic [NUM_VC-1:0]        s_ready;
+  logic [NUM_VC-1:0]        c_ready;
+  logic [NUM_VC-1:0]        s_fresh;
+  logic [NUM_VC-1:0]        c_fresh;
   logic [NUM_VC-1:0]        s_elig;
   logic [NUM_VC-1:0]        c_elig;
   logic [NUM_VC*AGE_W-1:0]  s_ages;
@@ -224,10 +228,10 @@ module rtr_port_vcsel
                        || (s_cls[v][1] && hint_head[{s_out[v], 1'b1}]);
     assign c_head_ok = (c_cls[v][0] && hint_head[{c_out[v], 1'b0}])
                        || (c_cls[v][1] && hint_head[{c_out[v], 1'b1}]);
-    assign s_elig[v] = (s_cnt[v] != '0) && (s_head[v] ? s_head_ok : hint_body[v])
-                       && !pass_live[s_out[v]];
-    assign c_elig[v] = (c_cnt[v] != '0) && (c_head[v] ? c_head_ok : hint_body[v])
-                       && !pass_late[c_out[v]];
+    assign s_ready[v] = (s_cnt[v] != '0) && (s_head[v] ? s_head_ok : hint_body[v]);
+    assign c_ready[v] = (c_cnt[v] != '0) && (c_head[v] ? c_head_ok : hint_body[v]);
+    assign s_fresh[v] = s_ready[v] && !pass_live[s_out[v]];
+    assign c_fresh[v] = c_ready[v] && !pass_late[c_out[v]];
     assign s_ages[AGE_W*v +: AGE_W] = s_age[v];
     assign c_ages[AGE_W*v +: AGE_W] = c_age[v];
 
@@ -377,6 +381,9 @@ module rtr_port_vcsel
   end
 
   // selection, both ways; the loss picks between them late
+  // the passed-over VCs are taken only when no other VC is ready
+  assign s_elig = (|s_fresh) ? s_fresh : s_ready;
+  assign c_elig = (|c_fresh) ? c_fresh : c_ready;
   assign s_pick = oldest(s_elig, s_ages);
   assign c_pick = oldest(c_elig, c_ages);
   assign s_take = throttle ? '0 : s_pick;
@@ -437,21 +444,16 @@ module rtr_port_vcsel
   end
 
   // pass-over set
-  // A loss adds its output, and a selection that finds nothing left clears the set, so a port
-  // with nothing else to send tries the refused outputs again at once.
+  // A refused output that stays busy is tried again once the set times out. One that falls
+  // idle leaves the set through the idle hint.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass <= '0;
       pass_hold <= '0;
     end else if (lost) begin
-      if (|c_pick) begin
-        pass <= pass_late;
-        pass_hold <= HOLD_W'(PASS_HOLD - 1);
-      end else begin
-        pass <= '0;
-        pass_hold <= '0;
-      end
-    end else if (!(|s_pick) || pass_hold == '0) begin
+      pass <= pass_late;
+      pass_hold <= HOLD_W'(PASS_HOLD - 1);
+    end else if (pass_hold == '0) begin
       pass <= '0;
     end else begin
       pass <= pass_live;
