@@ -3139,17 +3139,19 @@ module rtr_tb;
     fall_at = -1;
     rise_at = -1;
     credit_at = -1;
+    // sampled just after the edge, where every simulator shows the same values
     for (int n = 0; n < 80; n++) begin
       @(posedge clk);
+      #1ps;
       if (t_in < 0 && rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1 && rx_vc[p] == 3'd1)
         t_in = int'(cycle);
       if (t_in < 0)
         continue;
 
       // partner's ready low in T to T+3
-      if (int'(cycle) == t_in + fall - 2)
+      if (int'(cycle) == t_in + fall - 1)
         snk_rst_n[out] <= 1'b0;
-      if (int'(cycle) == t_in + fall + 2)
+      if (int'(cycle) == t_in + fall + 3)
         snk_rst_n[out] <= 1'b1;
       if (fall_at < 0 && tx_ready[out] !== 1'b1)
         fall_at = int'(cycle);
@@ -3678,7 +3680,8 @@ module rtr_tb;
     snk_rst_n[5] <= 1'b1;
 
     left = 200;
-    while (left-- > 0 && (t_out[0] < 0 || t_out[1] < 0)) begin
+    while (left > 0 && (t_out[0] < 0 || t_out[1] < 0)) begin
+      left--;
       @(posedge clk);
       if (take[5] && tx_head[5] === 1'b1) begin
         tag = flit_tag(tx_flit[5], found);
