@@ -12,7 +12,10 @@ const
   AGE_MAX: 1;
   DROP_IS_LOSS: false;
   PASS_OVER: true;
+  PASS_SET: true;
+  PASS_HOLD: 16;
   HINTS: true;
+  OLDER: 0;
 
 type
   port_t: 0..NP-1;
@@ -89,6 +92,8 @@ var
   -- ports
   q: array [port_t] of array [ivc_t] of queue_t;
   spec: array [port_t] of array [ivc_t] of 0..QMAX;
+  pass_q: array [port_t] of array [out_t] of boolean;
+  hold: array [port_t] of 0..PASS_HOLD-1;
   req: array [port_t] of req_t;
   sent: array [port_t] of sent_t;
   xo: array [port_t] of moving_t;
@@ -209,6 +214,10 @@ begin
       clear_bind(bind[p][i]);
       hint_body[p][i] := true;
     endfor;
+    for o: out_t do
+      pass_q[p][o] := false;
+    endfor;
+    hold[p] := 0;
     clear_req(req[p]);
     sent[p].valid := false;
     undefine sent[p].ivc;
@@ -243,11 +252,12 @@ begin
   left := PACKETS;
 end;
 
-ruleset ip: 0..NP; ii: ivc_t; kind: kind_t; io: out_t; ia: age_t; cr: 0..NO*NV do
+ruleset ip: 0..NP; ii: ivc_t; kind: kind_t; io: out_t; ia: age_t; cr: 0..NO*NV; os: 0..OLDER do
 rule "cycle"
   (ip = NP -> (ii = 0 & kind = short & io = 0 & ia = 0))
-  & (ip < NP -> (left > 0 & q[ip][ii].n + (kind = long ? 2 : 1) <= QMAX & (ip = 0 -> io = 0)))
+  & (ip < NP -> (left > 0 & q[ip][ii].n + (kind = long ? 2 : 1) <= QMAX & (NP > 1 & ip = 0 -> io = 0)))
   & (cr < NO*NV -> (present(cr / NV, cr % NV) & credit[cr / NV][cr % NV] < ALLOW))
+  & (os | OLDER) = OLDER
 ==>
 var
   m: moving_t;
@@ -258,6 +268,7 @@ var
   dropped: array [port_t] of boolean;
   live: array [port_t] of boolean;
   win: array [out_t] of 0..NP;
+  older: array [out_t] of boolean;
   won: array [port_t] of boolean;
   pick: 0..NV;
   granted: boolean;
@@ -268,6 +279,7 @@ var
   old_req: array [port_t] of req_t;
   loss: boolean;
   pass_out: out_t;
+  skip: array [out_t] of boolean;
   best: 0..NI;
   f: flit_t;
   waiting: boolean;
@@ -347,10 +359,15 @@ begin
     live[p] := req[p].valid & !dropped[p];
     won[p] := false;
   endfor;
+  -- older streams from the ports outside the model
+  for oo: out_t do
+    older[oo] := ((os >> oo) & 1) = 1;
+  endfor;
+
   for oo: out_t do
     win[oo] := NP;
     for p: port_t do
-      if live[p] & req[p].out = oo then
+      if live[p] & req[p].out = oo & !older[oo] then
         if grantable(p, req[p]) then
           if win[oo] = NP then
             win[oo] := p;
@@ -369,7 +386,7 @@ begin
     waiting := exists p: port_t do
                  !won[p] & exists i: ivc_t do front_grantable(p, i, oo) endexists
                endexists;
-    if win[oo] = NP & waiting then
+    if win[oo] = NP & !older[oo] & waiting then
       if idle[oo] = WAIT then
         error "output idle while a front flit for it is grantable";
       endif;
@@ -508,11 +525,14 @@ begin
       undefine sent[p].offset;
     endif;
 
+    for oo: out_t do
+      skip[oo] := pass_q[p][oo] | (loss & PASS_OVER & oo = pass_out);
+    endfor;
     best := NI;
     for i: ivc_t do
       if spec[p][i] < q[p][i].n then
         f := q[p][i].e[spec[p][i]];
-        if !(loss & PASS_OVER & f.out = pass_out)
+        if !skip[f.out]
            & (!HINTS | (f.head ? hint_head[f.out] : hint_body[p][i])) then
           if best = NI then
             best := i;
@@ -522,6 +542,21 @@ begin
         endif;
       endif;
     endfor;
+    -- the hold counter is cleared with the set, because its value does not matter while the set is empty
+    if PASS_OVER & PASS_SET then
+      if loss & best < NI then
+        pass_q[p][pass_out] := true;
+        hold[p] := PASS_HOLD - 1;
+      elsif best = NI | hold[p] = 0 then
+        for oo: out_t do
+          pass_q[p][oo] := false;
+        endfor;
+        hold[p] := 0;
+      else
+        hold[p] := hold[p] - 1;
+      endif;
+    endif;
+
     if best = NI then
       clear_req(req[p]);
     else
