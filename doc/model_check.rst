@@ -44,12 +44,12 @@ passes only when the verifier reports exactly that error. Everything is built in
      - none
      - no error
      - 275,754
-     - 33 s
+     - 25 s
    * - ``alloc_two``
      - ``NO = 2``, ``ALLOW = 2``, ``SAT = 2``, ``AGE_MAX = 0``
      - no error
-     - 461,193
-     - 63 s
+     - 465,484
+     - 48 s
    * - ``alloc_two_drop_is_loss``
      - as ``alloc_two``, ``DROP_IS_LOSS = true``
      - output idle while a front flit for it is grantable
@@ -70,10 +70,27 @@ passes only when the verifier reports exactly that error. Everything is built in
      - grant without a credit
      - varies
      - under 5 s
+   * - ``alloc_three``
+     - ``NP = 1``, ``NI = 3``, ``NO = 3``, ``NV = 1``, ``ALLOW = 2``, ``SAT = 2``,
+       ``AGE_MAX = 0``, ``OLDER = 7``
+     - no error
+     - fails
+     - about 1 min
+   * - ``alloc_three_no_pass_set``
+     - as ``alloc_three``, ``PASS_SET = false``
+     - output idle while a front flit for it is grantable
+     - varies
+     - under 40 s
 
 State counts of the passing configurations repeat exactly. The count and the time at which a
 counterexample is reported depend on the order in which the two threads meet it, so they vary
 from run to run.
+
+``alloc_three`` does not pass at present. It reports the bounded-wait error with rule 4 as
+written (see Counterexamples), so ``make model`` exits non-zero. A complete run of it has not
+been seen. With ``WAIT`` = 8 it explored more than three million states in ten minutes without
+finishing, with ``PASS_HOLD`` = 16 and with ``PASS_HOLD`` = 4, so a form of it that passes will
+need further cuts to stay within the limit.
 
 Credit link
 -----------
@@ -152,8 +169,9 @@ Allocation pipeline
 
 ``alloc.m`` holds two input ports with two input VCs each and the allocator, crossbar and output
 stages, cycle by cycle from VC selection (cycle 2) to the output stage (cycle 6). Each port has a
-queue per VC with its committed and speculative state, the request register, and a record of the
-request whose outcome arrives next (VC, output and position behind the committed front). The
+queue per VC with its committed and speculative state, the pass-over set with its hold counter,
+the request register, and a record of the request whose outcome arrives next (VC, output and
+position behind the committed front). The
 allocator has the drop flags, the grant registers, ownership, the binding table, the rotation
 pointer of each output, the grant history of three cycles, the registered credit view (one bit
 per output VC) and the registered hints. The output stage has a credit counter per output VC,
@@ -167,6 +185,18 @@ Packet ages are 0 and 1. ``alloc_two`` adds a second output with one output VC, 
 can hold VCs for two outputs. To stay within the time limit it uses an allowance and saturation
 of two and equal ages. Port 0 then sends only to output 0 and wins every tie, and port 1 sends
 to either output.
+
+``alloc_three`` holds a single port with three input VCs and three outputs with one output VC
+each, so that the port can hold front flits for three outputs. The older streams of the other
+ports are a free choice, for each output and cycle, of an older request that wins the output
+(``OLDER`` gives the outputs that such streams can take, all three here). Such a stream uses an
+output VC and credits of its own, so it never takes the port's output VCs or credits, and its
+flits are not carried through the crossbar and the output stage. The abstraction leaves out the
+age compare and ties between ports, the drops and replays of the other ports, and competition
+for the output VCs that the port itself uses. The configuration uses an allowance and saturation
+of two, equal ages (the port then selects the lowest eligible VC) and ``PASS_HOLD`` = 16 as in
+the RTL. With one output VC per output it leaves out the rotation pointer and the choice between
+free output VCs.
 
 The model checks:
 
@@ -206,8 +236,17 @@ Rules of the allocation pipeline
    request of the same VC when a grant advances the front. A grant for a flit that is not the
    committed front is an error.
 #. On a loss the port restores every VC to its committed state and selects again in the same
-   cycle, passing over the VCs whose front flit has the lost request's output. The record of the
-   dropped request is cleared, so its outcome is not taken as a second loss.
+   cycle. The record of the dropped request is cleared, so its outcome is not taken as a second
+   loss. Each port keeps a pass-over set (``pass_q``, one bit per output) and a hold counter, both
+   cleared by reset. Every selection passes over the VCs whose front flit goes to an output in the
+   set, and the replay after a loss also passes over the lost request's output. When the replay
+   selects a VC, the lost output is added to the set and the counter is loaded with
+   ``PASS_HOLD`` - 1 (``PASS_HOLD`` is 16 in the RTL). When the replay finds no eligible VC, the set
+   and the counter are cleared and the port raises no request. In a cycle without a loss the set
+   is cleared after the selection if that selection found no eligible VC or the counter is zero,
+   and otherwise the counter is decremented. A refused output is therefore passed over for
+   ``PASS_HOLD`` cycles after the last loss, and a port with nothing else to send retries it at
+   once.
 #. The hints are registered from the allocator's view of the current cycle (the free VCs and the
    body view of each binding, before the current cycle's grants). A port uses them in the next
    cycle to select the request that is arbitrated in the cycle after.
@@ -246,6 +285,29 @@ not yet show the grant of cycle t-4, so the view in cycle t is one, and the next
 VC is granted with no credit left. Rule 1 fixes it. In ``alloc`` the allowance of six is not
 exhausted by four packets, so the same change passes there.
 
+``alloc_three_no_pass_set`` keeps the earlier form of rule 4, in which only the replay passes over
+the lost request's output and nothing is kept from earlier losses. The port holds heads for
+outputs 0, 1 and 2 on VCs 0, 1 and 2 while older streams take outputs 0 and 1 in every cycle.
+VC 0 loses at output 0, and the replay passes over output 0 and selects VC 1, which loses at
+output 1. That replay passes over output 1 only and selects VC 0 again. The two refusals
+alternate, and output 2 stays idle for as long as outputs 0 and 1 are busy, although the port
+holds a grantable head for it. The pass-over set of rule 4 fixes this case.
+
+``alloc_three`` does not pass with rule 4 as written. The verifier reports the bounded-wait error
+after an older stream has refused the port at one output once and at each of the other two
+outputs once. In the shortest trace the port holds heads for output 0 on VC 0, for output 1 on
+VC 1 and for output 2 on VC 2. Output 0 refuses VC 0 in cycle 3, the replay of cycle 4 selects
+VC 1 with output 0 in the set, and output 0 is free from then on. Output 1 refuses VC 1 in cycle
+5, and the replay of cycle 6 selects VC 2 with outputs 0 and 1 in the set. Output 2 refuses VC 2
+in cycle 7, in which the selection finds no eligible VC, so the set is cleared and no request is
+raised. VC 0 is selected again only in the replay of cycle 8, and output 0 is idle in cycles 4
+to 8 while the port is granted nothing and holds a grantable head for it. Every refusal of
+another output costs the port two cycles (the loss and the dropped request behind it), so the
+wait grows with the number of outputs that the port's VCs hold. The verifier also reports the
+error with ``WAIT`` = 5, and with older streams at outputs 0 and 1 only (``OLDER`` = 3). In the
+latter case the selection after the set is cleared takes the lower VC for the busy output 1
+again before the VC for the free output 0.
+
 Testbench cases
 ---------------
 
@@ -265,3 +327,5 @@ Testbench cases
   output is never idle for more than four cycles.
 * Port with VC 1 for X- blocked by an older X+ stream and VC 3 for Y- (pass-over): Y- carries the
   VC 3 packet while X+ streams.
+* Port Y- with VCs for Y+, X- and Z+, of which older streams from other ports refuse Y+ and X- in
+  every cycle (pass-over set): Z+ carries the packet.
