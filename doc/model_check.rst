@@ -169,15 +169,14 @@ Allocation pipeline
 
 ``alloc.m`` holds two input ports with two input VCs each and the allocator, crossbar and output
 stages, cycle by cycle from VC selection (cycle 2) to the output stage (cycle 6). Each port has a
-queue per VC with its committed and speculative state, the pass-over set with its hold counter,
-the request register, and a record of the request whose outcome arrives next (VC, output and
-position behind the committed front). The
-allocator has the drop flags, the grant registers, ownership, the binding table, the rotation
-pointer of each output, the grant history of three cycles, the registered credit view (one bit
-per output VC) and the registered hints. The output stage has a credit counter per output VC,
-the registered report saturated at ``SAT``, and a downstream buffer that returns at most one
-credit per cycle. A grant reaches the report four cycles after it is made, as in the RTL. New
-packets of one or two flits arrive at any time, four packets per run.
+queue per VC with its committed and speculative state, the pass-over set with its hold counter, the
+request register, and a record of the request whose outcome arrives next (VC, output and position
+behind the committed front). The allocator has the drop flags, the grant registers, ownership, the
+binding table, the rotation pointer of each output, the grant history of three cycles, the
+registered credit view (one bit per output VC) and the registered hints. The output stage has a
+credit counter per output VC, the registered report saturated at ``SAT``, and a downstream buffer
+that returns at most one credit per cycle. A grant reaches the report four cycles after it is made,
+as in the RTL. New packets of one or two flits arrive at any time, four packets per run.
 
 ``alloc`` has one output with two output VCs, an allowance of six and a report saturated at five.
 The saturation is used and lies above the four grants in flight, as 7 lies above 4 in the RTL.
@@ -294,19 +293,19 @@ alternate, and output 2 stays idle for as long as outputs 0 and 1 are busy, alth
 holds a grantable head for it. The pass-over set of rule 4 fixes this case.
 
 ``alloc_three`` does not pass with rule 4 as written. The verifier reports the bounded-wait error
-after an older stream has refused the port at one output once and at each of the other two
-outputs once. In the shortest trace the port holds heads for output 0 on VC 0, for output 1 on
-VC 1 and for output 2 on VC 2. Output 0 refuses VC 0 in cycle 3, the replay of cycle 4 selects
-VC 1 with output 0 in the set, and output 0 is free from then on. Output 1 refuses VC 1 in cycle
-5, and the replay of cycle 6 selects VC 2 with outputs 0 and 1 in the set. Output 2 refuses VC 2
-in cycle 7, in which the selection finds no eligible VC, so the set is cleared and no request is
-raised. VC 0 is selected again only in the replay of cycle 8, and output 0 is idle in cycles 4
-to 8 while the port is granted nothing and holds a grantable head for it. Every refusal of
-another output costs the port two cycles (the loss and the dropped request behind it), so the
-wait grows with the number of outputs that the port's VCs hold. The verifier also reports the
-error with ``WAIT`` = 5, and with older streams at outputs 0 and 1 only (``OLDER`` = 3). In the
-latter case the selection after the set is cleared takes the lower VC for the busy output 1
-again before the VC for the free output 0.
+after an older stream has refused the port at one output once and at each of the other two outputs
+once. In the shortest trace, found on one thread, the port holds heads for output 0 on VC 0, for
+output 1 on VC 1 and for output 2 on VC 2. Output 0 refuses VC 0 in cycle 3, the replay of cycle 4
+selects VC 1 with output 0 in the set, and output 0 is free from then on. Output 1 refuses VC 1 in
+cycle 5, and the replay of cycle 6 selects VC 2 with outputs 0 and 1 in the set. Output 2 refuses
+VC 2 in cycle 7, in which the selection finds no eligible VC, so the set is cleared and no request
+is raised. VC 0 is selected again only in the replay of cycle 8, and output 0 is idle in cycles 4
+to 8 while the port is granted nothing and holds a grantable head for it. Every refusal of another
+output costs the port two cycles (the loss and the dropped request behind it), so the wait grows
+with the number of outputs that the port's VCs hold. The verifier also reports the error with
+``WAIT`` = 5, and with older streams at outputs 0 and 1 only (``OLDER`` = 3). In the latter case
+the selection after the set is cleared takes the lower VC for the busy output 1 again before the VC
+for the free output 0.
 
 Testbench cases
 ---------------
