@@ -38,6 +38,7 @@ module rtr_port
   input  logic                        gnt_valid,
   input  logic [2:0]                  gnt_ovc,
   input  logic [2*NUM_PORTS-1:0]      hint_head,
+  input  logic [NUM_PORTS-1:0]        hint_idle,
   input  logic [NUM_VC-1:0]           hint_body,
 
   output logic                        xo_valid,
@@ -137,6 +138,8 @@ module rtr_port
   logic [NUM_VC*REC_W-1:0]    comm_hp;
   logic [NUM_VC*REC_BITS-1:0] spec_rec;
   logic [NUM_VC*REC_BITS-1:0] comm_rec;
+  logic [NUM_VC-1:0]          spec_old;
+  logic [NUM_VC-1:0]          comm_old;
   logic [NUM_VC*REC_W-1:0]    rec_wp;
   logic [NUM_VC-1:0]          grant_vc;
   logic [PTR_W-1:0]         grant_entry;
@@ -153,6 +156,7 @@ module rtr_port
     .rec_out     (rec_out),
     .rec_class   (rec_class),
     .rec_birth   (rec_birth),
+    .cycle       (cycle),
     .alloc_ok    (alloc_ok),
     .alloc_entry (alloc_entry),
     .free_valid  (gnt_valid),
@@ -165,6 +169,8 @@ module rtr_port
     .comm_hp     (comm_hp),
     .spec_rec    (spec_rec),
     .comm_rec    (comm_rec),
+    .spec_old    (spec_old),
+    .comm_old    (comm_old),
     .rec_wp      (rec_wp),
     .buf_empty   (buf_empty),
     .occ_avg     (occ_avg)
@@ -183,6 +189,7 @@ module rtr_port
     .rst_n        (rst_q),
     .throttle     (throttle),
     .hint_head    (hint_head),
+    .hint_idle    (hint_idle),
     .hint_body    (hint_body),
     .gnt_valid    (gnt_valid),
     .wr_valid     (wr_valid),
@@ -200,6 +207,8 @@ module rtr_port
     .comm_hp      (comm_hp),
     .spec_rec     (spec_rec),
     .comm_rec     (comm_rec),
+    .spec_old     (spec_old),
+    .comm_old     (comm_old),
     .cycle        (cycle),
     .req_valid    (req_valid),
     .req_out      (req_out),

@@ -5,6 +5,7 @@ module rtr_port_vcsel
   input  logic                       rst_n,
   input  logic                       throttle,
   input  logic [2*NUM_PORTS-1:0]     hint_head,
+  input  logic [NUM_PORTS-1:0]       hint_idle,
   input  logic [NUM_VC-1:0]          hint_body,
   input  logic                       gnt_valid,
 
@@ -24,6 +25,8 @@ module rtr_port_vcsel
   output logic [NUM_VC*REC_W-1:0]    comm_hp,
   input  logic [NUM_VC*REC_BITS-1:0] spec_rec,
   input  logic [NUM_VC*REC_BITS-1:0] comm_rec,
+  input  logic [NUM_VC-1:0]          spec_old,
+  input  logic [NUM_VC-1:0]          comm_old,
 
   output logic [BIRTH_W-1:0]         cycle,
 
@@ -126,6 +129,20 @@ module rtr_port_vcsel
 
   assign lost = late_valid && !gnt_valid;
 
+  // outputs passed over, kept for PASS_HOLD cycles after the last loss
+  // An output that the allocator saw idle leaves the set at once. The lost output of this
+  // cycle stays in it, since it was refused in the cycle that the idle hint reports.
+  localparam int PASS_HOLD = 16;
+  localparam int HOLD_W = $clog2(PASS_HOLD);
+
+  logic [NUM_PORTS-1:0] pass;
+  logic [NUM_PORTS-1:0] pass_live;
+  logic [NUM_PORTS-1:0] pass_late;
+  logic [HOLD_W-1:0]    pass_hold;
+
+  assign pass_live = pass & ~hint_idle;
+  assign pass_late = pass_live | (NUM_PORTS'(1) << late_out);
+
   // per-vc state, speculative and committed
   logic [RING_W-1:0]   s_rp [NUM_VC];
   logic [RING_W-1:0]   c_rp [NUM_VC];
@@ -142,6 +159,10 @@ module rtr_port_vcsel
   logic [AGE_W-1:0]    s_age [NUM_VC];
   logic [AGE_W-1:0]    c_age [NUM_VC];
 
+  logic [NUM_VC-1:0]        s_ready;
+  logic [NUM_VC-1:0]        c_ready;
+  logic [NUM_VC-1:0]        s_fresh;
+  logic [NUM_VC-1:0]        c_fresh;
   logic [NUM_VC-1:0]        s_elig;
   logic [NUM_VC-1:0]        c_elig;
   logic [NUM_VC*AGE_W-1:0]  s_ages;
@@ -192,14 +213,14 @@ module rtr_port_vcsel
     assign c_rec_out = comm_rec[REC_BITS*v + BIRTH_W + 2 +: 3];
     assign s_rec_cls = spec_rec[REC_BITS*v + BIRTH_W +: 2];
     assign c_rec_cls = comm_rec[REC_BITS*v + BIRTH_W +: 2];
-    assign s_rec_age = age_since(cycle_next, spec_rec[REC_BITS*v +: BIRTH_W]);
-    assign c_rec_age = age_since(cycle_next, comm_rec[REC_BITS*v +: BIRTH_W]);
+    assign s_rec_age = spec_old[v] ? '1 : age_since(cycle_next, spec_rec[REC_BITS*v +: BIRTH_W]);
+    assign c_rec_age = comm_old[v] ? '1 : age_since(cycle_next, comm_rec[REC_BITS*v +: BIRTH_W]);
 
     assign wp = rec_wp[REC_W*v +: REC_W];
     assign append = wr_valid && wr_vc[v];
     assign rec_here = rec_we && wr_vc[v];
 
-    // eligibility; after a loss the lost output is passed over
+    // eligibility; outputs that refused the port are passed over
     logic s_head_ok;
     logic c_head_ok;
 
@@ -207,9 +228,10 @@ module rtr_port_vcsel
                        || (s_cls[v][1] && hint_head[{s_out[v], 1'b1}]);
     assign c_head_ok = (c_cls[v][0] && hint_head[{c_out[v], 1'b0}])
                        || (c_cls[v][1] && hint_head[{c_out[v], 1'b1}]);
-    assign s_elig[v] = (s_cnt[v] != '0) && (s_head[v] ? s_head_ok : hint_body[v]);
-    assign c_elig[v] = (c_cnt[v] != '0) && (c_head[v] ? c_head_ok : hint_body[v])
-                       && (c_out[v] != late_out);
+    assign s_ready[v] = (s_cnt[v] != '0) && (s_head[v] ? s_head_ok : hint_body[v]);
+    assign c_ready[v] = (c_cnt[v] != '0) && (c_head[v] ? c_head_ok : hint_body[v]);
+    assign s_fresh[v] = s_ready[v] && !pass_live[s_out[v]];
+    assign c_fresh[v] = c_ready[v] && !pass_late[c_out[v]];
     assign s_ages[AGE_W*v +: AGE_W] = s_age[v];
     assign c_ages[AGE_W*v +: AGE_W] = c_age[v];
 
@@ -359,6 +381,9 @@ module rtr_port_vcsel
   end
 
   // selection, both ways; the loss picks between them late
+  // the passed-over VCs are taken only when no other VC is ready
+  assign s_elig = (|s_fresh) ? s_fresh : s_ready;
+  assign c_elig = (|c_fresh) ? c_fresh : c_ready;
   assign s_pick = oldest(s_elig, s_ages);
   assign c_pick = oldest(c_elig, c_ages);
   assign s_take = throttle ? '0 : s_pick;
@@ -415,6 +440,24 @@ module rtr_port_vcsel
       c_sel_entry |= c_pick[v] ? c_entry[v] : '0;
       s_sel_poison |= s_pick[v] && s_poison[v];
       c_sel_poison |= c_pick[v] && c_poison[v];
+    end
+  end
+
+  // pass-over set
+  // A refused output that stays busy is tried again once the set times out. One that falls
+  // idle leaves the set through the idle hint.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass <= '0;
+      pass_hold <= '0;
+    end else if (lost) begin
+      pass <= pass_late;
+      pass_hold <= HOLD_W'(PASS_HOLD - 1);
+    end else if (pass_hold == '0) begin
+      pass <= '0;
+    end else begin
+      pass <= pass_live;
+      pass_hold <= pass_hold - 1'b1;
     end
   end
 

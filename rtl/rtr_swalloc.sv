@@ -1,5 +1,5 @@
-// The head hint is held in one register copy for each row of two partitions (ports 2r and
-// 2r+1), so that each copy can stand near the row that reads it.
+// The head and idle hints are held in one register copy for each row of two partitions (ports
+// 2r and 2r+1), so that each copy can stand near the row that reads it.
 module rtr_swalloc
   import rtr_pkg::*;
 #(
@@ -21,6 +21,7 @@ module rtr_swalloc
   output logic [NUM_PORTS*3-1:0]          gnt_ovc,
   output logic [NUM_PORTS*NUM_PORTS-1:0]  xsel,
   output logic [HINT_ROWS*NUM_PORTS*2-1:0] hint_head,
+  output logic [HINT_ROWS*NUM_PORTS-1:0]  hint_idle,
   output logic [NUM_PORTS*NUM_VC-1:0]     hint_body
 );
 
@@ -191,7 +192,7 @@ module rtr_swalloc
   always_comb begin
     for (int i = 0; i < NUM_IVC; i++) begin
       body_credit[i] = ivc_granted_q[i] ? body_taken_q[i] : body_idle_q[i];
-      bind_ok[i] = ~bind_valid_q[i] | body_credit[i] | ~cr_ready[bind_out_q[i*3 +: 3]];
+      bind_ok[i] = ~bind_valid_q[i] | (body_credit[i] & cr_ready[bind_out_q[i*3 +: 3]]);
     end
   end
 
@@ -256,7 +257,7 @@ module rtr_swalloc
         if (req_head[p]) begin
           fits = ((allowed[0] & head_free[o*2]) | (allowed[1] & head_free[o*2 + 1])) & cr_ready[o];
         end else begin
-          fits = bound_valid[p] & (body_ok[p] | ~cr_ready[o]);
+          fits = bound_valid[p] & body_ok[p] & cr_ready[o];
         end
         candidate[o*NUM_PORTS+p] = req_valid[p] & ~drop_q[p] & (req_out[p*3 +: 3] == 3'(o)) & fits;
         class_one[o*NUM_PORTS+p] = ~allowed[0] | either_class[o];
@@ -278,6 +279,8 @@ module rtr_swalloc
   end
 
   // one winner per output
+  logic [NUM_PORTS-1:0] idle;
+
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -290,6 +293,7 @@ module rtr_swalloc
         end
         winner[o*NUM_PORTS+p] = win;
       end
+      idle[o] = ~|winner[o*NUM_PORTS +: NUM_PORTS];
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       granted[p] = 1'b0;
@@ -435,6 +439,7 @@ module rtr_swalloc
       select_q <= '0;
       xsel <= '0;
       hint_head <= '0;
+      hint_idle <= '0;
       hint_body <= '0;
     end else begin
       drop_q <= lost;
@@ -443,6 +448,7 @@ module rtr_swalloc
       select_q <= winner;
       xsel <= select_q;
       hint_head <= {HINT_ROWS{head_ok}};
+      hint_idle <= {HINT_ROWS{idle}};
       hint_body <= bind_ok;
     end
   end

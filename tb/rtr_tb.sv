@@ -493,6 +493,7 @@ module rtr_tb;
     logic [1:0] allowed;
     logic double_error;
     logic [2:0] error_macro;
+    logic [11:0] seq;
   } expect_t;
 
   typedef struct packed {
@@ -517,6 +518,11 @@ module rtr_tb;
   int out_vc [NUM_PORTS][NUM_VC];
   logic lossy [NUM_PORTS];
   logic tolerant;
+  bit may_cut [NUM_PORTS][NUM_VC][4096];
+  logic ready_seen [NUM_PORTS];
+  int cut_window [NUM_PORTS];
+  int last_fall [NUM_PORTS];
+  int out_seq [NUM_PORTS][NUM_VC];
   logic flush_armed;
   logic active_before [NUM_PORTS];
   int next_seq [NUM_PORTS][NUM_VC];
@@ -626,8 +632,13 @@ module rtr_tb;
       ecc_index[p]++;
     end
     if (rx_head[p]) begin
+      logic [31:0] tag;
+      logic found;
       if (in_open[p][v] || in_discard[p][v])
         fail($sformatf("bench: port %0d VC %0d head inside a packet", p, v));
+      tag = flit_tag(rx_flit[p], found);
+      item.seq = tag[17:6];
+      may_cut[p][v][item.seq] = 1'b0;
       path = route(p, v, coord({10'd0, rx_flit[p][17:12], 2'd0, rx_flit[p][11:6], 2'd0, rx_flit[p][5:0]}),
                    rx_flit[p][18], cfg_node, cfg_ring);
       if (path.discard) begin
@@ -650,6 +661,7 @@ module rtr_tb;
       item.t_in = in_head[p][v].t_in;
       item.out = in_head[p][v].out;
       item.allowed = in_head[p][v].allowed;
+      item.seq = in_head[p][v].seq;
       in_open[p][v] = !rx_tail[p];
       expected[p][v].push_back(item);
     end
@@ -752,7 +764,9 @@ module rtr_tb;
     int ovc;
     int sp;
     int sv;
+    int at;
     trace_t event_item;
+    at = 0;
     ovc = int'(tx_vc[o]);
     delivered[o]++;
     if (ovc >= NUM_VC) begin
@@ -774,7 +788,7 @@ module rtr_tb;
         front_tag = flit_tag(expected[sp][sv][0].entry.flit, front_found);
         if (expected[sp][sv][0].entry.head && front_found && front_tag == tag)
           break;
-        if (!(tolerant || lossy[expected[sp][sv][0].out]))
+        if (!(tolerant || may_cut[sp][sv][expected[sp][sv][0].seq]))
           break;
         void'(expected[sp][sv].pop_front());
       end
@@ -788,22 +802,58 @@ module rtr_tb;
         logic front_found;
         front_tag = flit_tag(expected[sp][sv][0].entry.flit, front_found);
         if (front_tag != tag) begin
-          fail($sformatf("output %0d: head of port %0d VC %0d seq %0d out of order, expected seq %0d",
-                         o, sp, sv, tag[17:6], front_tag[17:6]));
-          return;
+          int later;
+          later = -1;
+          foreach (expected[sp][sv][k])
+            if (later < 0 && expected[sp][sv][k].entry.head && expected[sp][sv][k].seq == tag[17:6])
+              later = k;
+          if (later < 0) begin
+            fail($sformatf("output %0d: head of port %0d VC %0d seq %0d out of order, expected seq %0d",
+                           o, sp, sv, tag[17:6], front_tag[17:6]));
+            return;
+          end
+
+          // Packets skipped on this input VC are lost, unless the partner of their own output
+          // lowered ready after they arrived. Such a packet may wait in that output's hold queue
+          // while later ones of its VC leave on other outputs, so it stays expected.
+          begin
+            expect_t kept [$];
+            for (int k = 0; k < later; k++) begin
+              if (int'(expected[sp][sv][k].out) != o && last_fall[expected[sp][sv][k].out] >= int'(expected[sp][sv][k].t_in)
+                  && !may_cut[sp][sv][expected[sp][sv][k].seq]) begin
+                kept.push_back(expected[sp][sv][k]);
+                continue;
+              end
+              if (expected[sp][sv][k].entry.head && !may_cut[sp][sv][expected[sp][sv][k].seq])
+                fail($sformatf("output %0d: packet of port %0d VC %0d seq %0d for output %0d lost, seq %0d came after it",
+                               o, sp, sv, expected[sp][sv][k].seq, expected[sp][sv][k].out, tag[17:6]));
+            end
+            repeat (later)
+              void'(expected[sp][sv].pop_front());
+            at = kept.size();
+            while (kept.size() > 0)
+              expected[sp][sv].push_front(kept.pop_back());
+          end
         end
       end
-      check_class_zero_first(o, ovc, expected[sp][sv][0], sp, sv);
+      check_class_zero_first(o, ovc, expected[sp][sv][at], sp, sv);
       out_open[o][ovc] = !tx_tail[o];
       out_port[o][ovc] = sp;
       out_vc[o][ovc] = sv;
+      out_seq[o][ovc] = int'(tag[17:6]);
     end else begin
       if (!out_open[o][ovc])
         return;
       sp = out_port[o][ovc];
       sv = out_vc[o][ovc];
-      if (expected[sp][sv].size() == 0 || expected[sp][sv][0].entry.head) begin
-        if (!tolerant && !lossy[o])
+
+      // the packet's next flit, behind any packet held on another output
+      while (at < expected[sp][sv].size() && int'(expected[sp][sv][at].seq) != out_seq[o][ovc]
+             && int'(expected[sp][sv][at].out) != o)
+        at++;
+      if (at == expected[sp][sv].size()) at = 0;
+      if (expected[sp][sv].size() == 0 || expected[sp][sv][at].entry.head) begin
+        if (!tolerant)
           fail($sformatf("output %0d VC %0d: flit of port %0d VC %0d beyond its packet", o, ovc, sp, sv));
         out_open[o][ovc] = 1'b0;
         return;
@@ -811,9 +861,9 @@ module rtr_tb;
       if (tx_tail[o])
         out_open[o][ovc] = 1'b0;
     end
-    compare(o, ovc, expected[sp][sv][0], sp, sv);
+    compare(o, ovc, expected[sp][sv][at], sp, sv);
     if (trace_on) begin
-      tag = flit_tag(expected[sp][sv][0].entry.flit, found);
+      tag = flit_tag(expected[sp][sv][at].entry.flit, found);
       event_item.when = cycle;
       event_item.out = 3'(o);
       event_item.ovc = 3'(ovc);
@@ -826,7 +876,41 @@ module rtr_tb;
       event_item.poison = tx_poison[o];
       trace.push_back(event_item);
     end
-    void'(expected[sp][sv].pop_front());
+    expected[sp][sv].delete(at);
+  endfunction
+
+  // When the partner's ready falls in cycle T, only the packets that were open on the output or
+  // whose head is on the pins in T or T+1 may lose their rest. Every other packet for that
+  // output must be delivered in full after ready rises.
+  function automatic void mark_cuts(int o);
+    logic [31:0] tag;
+    logic found;
+    int sp;
+    int sv;
+    if (ready_seen[o] && tx_ready[o] !== 1'b1) begin
+      cut_window[o] = 2;
+      last_fall[o] = int'(cycle);
+      for (int u = 0; u < NUM_VC; u++)
+        if (out_open[o][u]) begin
+          sp = out_port[o][u];
+          sv = out_vc[o][u];
+          if (expected[sp][sv].size() > 0 && !expected[sp][sv][0].entry.head)
+            may_cut[sp][sv][expected[sp][sv][0].seq] = 1'b1;
+
+          // the rest of the open packet has not reached the input pins yet
+          if (expected[sp][sv].size() == 0 && in_open[sp][sv] && int'(in_head[sp][sv].out) == o)
+            may_cut[sp][sv][in_head[sp][sv].seq] = 1'b1;
+        end
+    end
+    ready_seen[o] = (tx_ready[o] === 1'b1);
+    if (cut_window[o] > 0) begin
+      cut_window[o]--;
+      if (tx_valid[o] === 1'b1 && tx_head[o] === 1'b1) begin
+        tag = flit_tag(tx_flit[o], found);
+        if (found)
+          may_cut[tag[23:21]][tag[20:18]][tag[17:6]] = 1'b1;
+      end
+    end
   endfunction
 
   // port-level monitors
@@ -959,7 +1043,7 @@ module rtr_tb;
           grantable = 1'b0;
           any = 1'b0;
           for (int v = 0; v < NUM_VC; v++)
-            if (expected[p][v].size() > 0) begin
+            if (expected[p][v].size() > 0 && !may_cut[p][v][expected[p][v][0].seq]) begin
               any = 1'b1;
               if (int'(expected[p][v][0].out) != o)
                 only_this = 1'b0;
@@ -990,9 +1074,11 @@ module rtr_tb;
       if (rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1)
         record_input(p);
     end
-    for (int o = 0; o < NUM_PORTS; o++)
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      mark_cuts(o);
       if (take[o])
         record_output(o);
+    end
     all_down = 1'b1;
     for (int p = 0; p < NUM_PORTS; p++)
       if (tx_active[p] !== 1'b0 || rx_ready[p] !== 1'b0)
@@ -1007,7 +1093,7 @@ module rtr_tb;
       backlog_total += backlog[p];
       for (int v = 0; v < NUM_VC; v++)
         foreach (expected[p][v][k])
-          if (!lossy[expected[p][v][k].out])
+          if (!may_cut[p][v][expected[p][v][k].seq])
             outstanding_count++;
     end
     check_receivers();
@@ -1236,7 +1322,7 @@ module rtr_tb;
     wait_router(400);
   endtask
 
-  // A configuration word taken from the run's name. Over the eleven runs every CFG bit is
+  // A configuration word taken from the run's name. Over the twelve runs every CFG bit is
   // driven both low and high, so a pin inverted or stuck on the way to the PLL fails a run.
   function automatic logic [7:0] run_cfg_word(string name);
     logic [7:0] word;
@@ -2051,6 +2137,100 @@ module rtr_tb;
     finish_run();
   endtask
 
+  // X+ and Z- hold 40 and 60 flits for a stalled NIC1, so the sum is 100 in every cycle.
+  // STARVE_HI is 99 for 210 cycles, 100 for 50 and then 99 again. The dip clears the counter,
+  // so the throttle must turn on STARVE_CYCLES after the last write and not earlier. The write
+  // takes effect two core cycles before its response, and the throttle and STATUS add a cycle
+  // each, which the window allows for with some margin.
+  localparam int DIP_CYCLES = 300;
+  localparam int DIP_EARLY = 290;
+  localparam int DIP_LATE = 315;
+
+  task automatic starve_dip_case();
+    logic [31:0] value;
+    int ports [2] = '{0, 5};
+    int counts [2] = '{40, 60};
+    int left;
+    int length;
+    int vc;
+    int written;
+    int off_last;
+    int on_at;
+    int at;
+    string verdict;
+    axi_write(12'h010, 32'h3ff);
+    axi_write(12'h014, 10);
+    axi_write(12'h018, DIP_CYCLES);
+    @(posedge clk);
+    snk_rst_n[7] <= 1'b0;
+    cycles(4);
+    for (int k = 0; k < 2; k++) begin
+      left = counts[k];
+      vc = 0;
+      while (left > 0) begin
+        length = (left < ALLOW) ? left : ALLOW;
+        void'(push_packet(ports[k], vc, cfg_node, 1'b1, 0, length));
+        left -= length;
+        vc++;
+      end
+    end
+    cycles(80);
+    verdict = "";
+    axi_read(12'h020, value);
+    if (value != 100)
+      verdict = $sformatf(" STARVE_SUM reads %0d before the dip, the case needs 100", value);
+    axi_read(12'h00c, value);
+    if (value[3])
+      verdict = {verdict, " throttle on before the case"};
+
+    axi_write(12'h010, 99);
+    written = int'(cycle);
+    while (int'(cycle) < written + 210)
+      @(posedge clk);
+    axi_write(12'h010, 100);
+    written = int'(cycle);
+    while (int'(cycle) < written + 50)
+      @(posedge clk);
+    axi_write(12'h010, 99);
+    written = int'(cycle);
+
+    off_last = -1;
+    on_at = -1;
+    while (on_at < 0 && int'(cycle) < written + 2 * DIP_LATE) begin
+      axi_read(12'h00c, value);
+      at = int'(u_axi.read_cycle) - written;
+      if (value[3])
+        on_at = at;
+      else
+        off_last = at;
+    end
+    axi_read(12'h020, value);
+    if (value != 100)
+      verdict = {verdict, $sformatf(" STARVE_SUM reads %0d after the dip, the case needs 100", value)};
+    if (on_at < 0)
+      verdict = {verdict, $sformatf(" throttle not on %0d cycles after STARVE_HI was 99 again", 2 * DIP_LATE)};
+    else if (on_at <= DIP_EARLY)
+      verdict = {verdict, $sformatf(" throttle on %0d cycles after STARVE_HI was 99 again (off at %0d), expected %0d to %0d",
+                                    on_at, off_last, DIP_EARLY, DIP_LATE)};
+    else if (off_last >= DIP_LATE)
+      verdict = {verdict, $sformatf(" throttle still off %0d cycles after STARVE_HI was 99 again, expected on by %0d",
+                                    off_last, DIP_LATE)};
+    if (verdict == "")
+      $display("case starve_dip: PASS throttle on between %0d and %0d cycles after STARVE_HI was 99 again",
+               off_last, on_at);
+    else begin
+      $display("case starve_dip: FAIL%s", verdict);
+      fail($sformatf("case starve_dip:%s", verdict));
+    end
+
+    @(posedge clk);
+    snk_rst_n[7] <= 1'b1;
+    drain(2000);
+    axi_write(12'h010, 32'h3ff);
+    axi_write(12'h014, 0);
+    axi_write(12'h018, 32'hffff);
+  endtask
+
   task automatic run_throttle();
     logic [31:0] status;
     int waited;
@@ -2116,7 +2296,270 @@ module rtr_tb;
       fail("throttle dropped while the link buffers stayed full");
     axi_write(12'h01c, 0);
     trace_on = 1'b0;
+    traffic_off();
+    drain(6000);
+    starve_dip_case();
     finish_run();
+  endtask
+
+  // Y- carries three long packets, the oldest for Y+, the next for X- and the youngest for Z+.
+  // Older streams from X+ and Z- then take Y+ and X- in every cycle. In the credit variant the
+  // Y+ partner returns no credit and only X- is taken, and in the head variant every Y+ VC the
+  // Y- head may take has run out of credit before it arrives. Z+ must keep carrying the Y-
+  // packet, idle for at most four cycles in a row while Y- holds a selectable flit of it and
+  // the Z+ partner has ready and credit.
+  localparam int REFUSAL_WINDOW = 200;
+  localparam int REFUSAL_SETTLE = 20;
+  localparam int REFUSAL_GAP = 5;
+  localparam int REFUSED_LOST = 0;
+  localparam int REFUSED_CREDIT = 1;
+  localparam int REFUSED_HEAD = 2;
+
+  // A flit taken at the Y- pins in cycle 0 can be selected from cycle 2, and a selection
+  // reaches the Z+ pins five cycles later. An idle Z+ cycle is judged only against flits
+  // taken at least this many cycles before it.
+  localparam int REFUSAL_REACH = 7;
+
+  function automatic logic refusal_credit(int o, int ovc);
+    int view;
+    if (tx_ready[o] !== 1'b1 || tx_ready_run[o] < 8)
+      return 1'b0;
+    view = out_credit[o][ovc];
+    for (int k = 0; k < 8; k++)
+      view -= int'(out_pulses[o][ovc][k]);
+    return view >= 1;
+  endfunction
+
+  function automatic int refusal_fill();
+    tb_coord_t dest;
+    logic [1:0] allowed;
+    int count;
+    dest = dest_for(2, cfg_node, cfg_ring);
+    allowed = route(3, 0, dest, 1'b0, cfg_node, cfg_ring).allowed;
+    if (route(0, 0, dest, 1'b0, cfg_node, cfg_ring).allowed != allowed)
+      return -1;
+    count = 0;
+    for (int v = 0; v < NUM_VC; v++)
+      if (allowed[class_of(v)])
+        count++;
+    for (int k = 0; k < count * ALLOW; k++)
+      void'(push_packet(0, k % NUM_VC, dest, 1'b0, 0, 1));
+    return count * ALLOW;
+  endfunction
+
+  task automatic two_refusals_case(string name, int refusal);
+    int seq;
+    int start;
+    int moved;
+    int last;
+    int gap_max;
+    int ovc;
+    int idle;
+    int idle_max;
+    int idle_end;
+    int filled;
+    int held;
+    int blocked;
+    int taken [$];
+    logic [31:0] tag;
+    logic found;
+    logic ours;
+    string verdict;
+    wait_quiet(600);
+    if (refusal != REFUSED_LOST)
+      hold[2] = 1'b1;
+    verdict = "";
+
+    // Y+ VCs of the head's classes used up
+    if (refusal == REFUSED_HEAD) begin
+      filled = refusal_fill();
+      cycles(filled + 60);
+      held = 0;
+      for (int v = 0; v < NUM_VC; v++)
+        held += sink_occupancy(2, v);
+      if (filled < 0 || held != filled || total_backlog() > 0 || outstanding() > 0)
+        verdict = $sformatf(" Y+ not filled before the Y- head (%0d of %0d flits held, %0d outstanding)",
+                            held, filled, outstanding());
+    end
+
+    src_enable[3] = 1'b0;
+    void'(push_packet(3, 0, dest_for(2, cfg_node, cfg_ring), 1'b0, 50000, 300));
+    void'(push_packet(3, 1, dest_for(1, cfg_node, cfg_ring), 1'b0, 40000, 300));
+    seq = push_packet(3, 2, dest_for(4, cfg_node, cfg_ring), 1'b0, 30000, 300);
+    @(posedge clk);
+    src_enable[3] <= 1'b1;
+    start = int'(cycle) + 31;
+    moved = 0;
+    last = -1;
+    gap_max = 0;
+    ovc = -1;
+    idle = 0;
+    idle_max = 0;
+    idle_end = -1;
+    blocked = 0;
+    while (int'(cycle) < start + REFUSAL_WINDOW) begin
+      @(posedge clk);
+      if (int'(cycle) == start - 1) begin
+        if (refusal == REFUSED_LOST)
+          void'(push_packet(0, 0, dest_for(2, cfg_node, cfg_ring), 1'b0, 65000, 400));
+        void'(push_packet(5, 0, dest_for(1, cfg_node, cfg_ring), 1'b0, 65000, 400));
+      end
+      if (take[2])
+        blocked++;
+      ours = 1'b0;
+      if (take[4]) begin
+        tag = flit_tag(tx_flit[4], found);
+        ours = found && tag[23:21] == 3'd3 && tag[20:18] == 3'd2 && int'(tag[17:6]) == seq;
+      end
+      if (ours) begin
+        void'(taken.pop_front());
+        ovc = int'(tx_vc[4]);
+        if (int'(cycle) >= start + REFUSAL_SETTLE)
+          moved++;
+        if (int'(cycle) >= start && last >= 0 && int'(cycle) - last > gap_max)
+          gap_max = int'(cycle) - last;
+        last = int'(cycle);
+      end
+
+      // idle Z+ cycles with a selectable Y- flit
+      if (take[4] || int'(cycle) < start || ovc < 0 || taken.size() == 0 ||
+          int'(cycle) - taken[0] < REFUSAL_REACH || !refusal_credit(4, ovc))
+        idle = 0;
+      else if (++idle > idle_max) begin
+        idle_max = idle;
+        idle_end = int'(cycle);
+      end
+      if (rx_valid[3] === 1'b1 && rx_ready[3] === 1'b1 && rx_vc[3] == 3'd2)
+        taken.push_back(int'(cycle));
+    end
+
+    if (verdict == "" && refusal == REFUSED_HEAD && blocked > 0)
+      verdict = $sformatf(" Y+ carried %0d flits while none of its VCs had credit", blocked);
+    if (verdict == "" && moved == 0)
+      verdict = $sformatf(" Y- sent no flit to Z+ in cycles %0d to %0d after the older streams started",
+                          REFUSAL_SETTLE, REFUSAL_WINDOW);
+    else if (verdict == "" && idle_max > REFUSAL_GAP - 1)
+      verdict = $sformatf(" %0d flits to Z+, idle for %0d cycles up to cycle %0d while Y- held a selectable flit for it",
+                          moved, idle_max, idle_end);
+    if (verdict == "")
+      $display("case %s: PASS %0d flits to Z+ in %0d cycles, longest gap %0d cycles, at most %0d idle with a selectable flit",
+               name, moved, REFUSAL_WINDOW - REFUSAL_SETTLE, gap_max, idle_max);
+    else begin
+      $display("case %s: FAIL%s", name, verdict);
+      fail($sformatf("case %s:%s", name, verdict));
+    end
+    hold[2] = 1'b0;
+    wait_quiet(3000);
+  endtask
+
+  // X- sends a packet for X+ while Y- and Z- send longer ones for Y+ and Z+, all of them old.
+  // NIC0 then gets young packets for X+, Y+ and Z+, and in the variant one for Z- while an old
+  // stream from Y+ holds Z-. The NIC0 X+ head loses to the last X- flit and its other heads are
+  // refused. Once the X- packet has ended, X+ must carry the NIC0 packet, idle for at most four
+  // cycles in a row while NIC0 is granted nothing and holds the head with a free X+ VC of its
+  // class that has credit.
+  localparam int IDLE_OUTPUT_LENGTH = 66;
+  localparam int IDLE_OUTPUT_STREAM = 220;
+  localparam int IDLE_OUTPUT_WINDOW = 300;
+
+  // While X+ is busy, the NIC0 X+ head comes round every seven cycles with three refused heads
+  // and every nine with four, so the variant starts NIC0 three cycles earlier to have that head
+  // lose to the last X- flit again.
+  localparam int IDLE_OUTPUT_DELAY = 30;
+  localparam int IDLE_OUTPUT_DELAY_FOUR = 27;
+
+  function automatic logic idle_output_credit(logic [1:0] allowed);
+    for (int u = 0; u < NUM_VC; u++)
+      if (allowed[class_of(u)] && !out_open[0][u] && refusal_credit(0, u))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic idle_output_case(string name, logic fourth, int delay);
+    int seq;
+    int stream_seq;
+    int start;
+    int taken;
+    int tail_at;
+    int head_at;
+    int idle;
+    int idle_max;
+    int idle_end;
+    logic [1:0] allowed;
+    logic [31:0] tag;
+    logic found;
+    logic granted;
+    string verdict;
+    wait_quiet(600);
+    verdict = "";
+
+    // old streams
+    stream_seq = push_packet(1, 0, dest_for(0, cfg_node, cfg_ring), 1'b0, 1000, IDLE_OUTPUT_LENGTH);
+    void'(push_packet(3, 0, dest_for(2, cfg_node, cfg_ring), 1'b0, 1000, IDLE_OUTPUT_STREAM));
+    void'(push_packet(5, 0, dest_for(4, cfg_node, cfg_ring), 1'b0, 1000, IDLE_OUTPUT_STREAM));
+    if (fourth)
+      void'(push_packet(2, 0, dest_for(5, cfg_node, cfg_ring), 1'b0, 1000, IDLE_OUTPUT_STREAM));
+    cycles(delay);
+
+    // young NIC0 packets
+    seq = push_packet(6, 0, dest_for(0, cfg_node, cfg_ring), 1'b0, 0, 4);
+    void'(push_packet(6, 1, dest_for(2, cfg_node, cfg_ring), 1'b0, 0, 4));
+    void'(push_packet(6, 2, dest_for(4, cfg_node, cfg_ring), 1'b0, 0, 4));
+    if (fourth)
+      void'(push_packet(6, 3, dest_for(5, cfg_node, cfg_ring), 1'b0, 0, 4));
+    allowed = route(6, 0, dest_for(0, cfg_node, cfg_ring), 1'b0, cfg_node, cfg_ring).allowed;
+
+    start = int'(cycle);
+    taken = -1;
+    tail_at = -1;
+    head_at = -1;
+    idle = 0;
+    idle_max = 0;
+    idle_end = -1;
+    while (head_at < 0 && int'(cycle) < start + IDLE_OUTPUT_WINDOW) begin
+      @(posedge clk);
+      if (take[0]) begin
+        tag = flit_tag(tx_flit[0], found);
+        if (found && tag[23:21] == 3'd1 && int'(tag[17:6]) == stream_seq && tx_tail[0])
+          tail_at = int'(cycle);
+        if (found && tag[23:21] == 3'd6 && tag[20:18] == 3'd0 && int'(tag[17:6]) == seq && tx_head[0])
+          head_at = int'(cycle);
+      end
+      granted = 1'b0;
+      for (int o = 0; o < NUM_PORTS; o++)
+        if (take[o]) begin
+          tag = flit_tag(tx_flit[o], found);
+          if (found && tag[23:21] == 3'd6)
+            granted = 1'b1;
+        end
+
+      // idle X+ cycles with a grantable NIC0 head and no NIC0 grant
+      if (take[0] || granted || tail_at < 0 || int'(cycle) <= tail_at || taken < 0 ||
+          int'(cycle) - taken < REFUSAL_REACH || !idle_output_credit(allowed))
+        idle = 0;
+      else if (++idle > idle_max) begin
+        idle_max = idle;
+        idle_end = int'(cycle);
+      end
+      if (rx_valid[6] === 1'b1 && rx_ready[6] === 1'b1 && rx_vc[6] == 3'd0 && rx_head[6] === 1'b1)
+        taken = int'(cycle);
+    end
+
+    if (head_at < 0 || tail_at < 0)
+      verdict = $sformatf(" X+ carried no NIC0 head or no X- tail within %0d cycles", IDLE_OUTPUT_WINDOW);
+    else if (head_at < tail_at)
+      verdict = $sformatf(" NIC0 head on X+ at cycle %0d, before the X- tail at %0d", head_at, tail_at);
+    else if (idle_max > REFUSAL_GAP - 1)
+      verdict = $sformatf(" X+ idle for %0d cycles up to cycle %0d while NIC0 held a grantable head for it and was granted nothing",
+                          idle_max, idle_end);
+    if (verdict == "")
+      $display("case %s: PASS NIC0 head on X+ %0d cycles after the X- tail, at most %0d idle with a grantable head",
+               name, head_at - tail_at, idle_max);
+    else begin
+      $display("case %s: FAIL%s", name, verdict);
+      fail($sformatf("case %s:%s", name, verdict));
+    end
+    wait_quiet(3000);
   endtask
 
   task automatic run_passover();
@@ -2189,6 +2632,11 @@ module rtr_tb;
         fail("lost head: the younger X+ packet overtook the older stream");
     end
     expect_no_gap(0, 0, 159, "lost head");
+    two_refusals_case("two_refused", REFUSED_LOST);
+    two_refusals_case("two_refused_credit", REFUSED_CREDIT);
+    two_refusals_case("two_refused_head", REFUSED_HEAD);
+    idle_output_case("idle_output", 1'b0, IDLE_OUTPUT_DELAY);
+    idle_output_case("idle_output_four", 1'b1, IDLE_OUTPUT_DELAY_FOUR);
     finish_run();
   endtask
 
@@ -2667,6 +3115,101 @@ module rtr_tb;
     cycles(20);
   endtask
 
+  // A single-flit packet enters in cycle 0 and the partner of its output lowers ready for four
+  // cycles from cycle T, before the head reaches the pins. The packet has not started, so it must
+  // wait for ready and leave exactly once, no earlier than three cycles after ready rises.
+  task automatic ready_fall_case(string name, int p, int out, int fall);
+    int seq;
+    int t_in;
+    int fall_at;
+    int rise_at;
+    int credit_at;
+    int pins [$];
+    int taken [$];
+    int errors_before;
+    string verdict;
+    logic [31:0] tag;
+    logic found;
+    errors_before = errors;
+    src_enable[p] = 1'b0;
+    seq = push_packet(p, 1, dest_for(out, cfg_node, cfg_ring), out == 7, 20, 1);
+    @(posedge clk);
+    src_enable[p] <= 1'b1;
+    t_in = -1;
+    fall_at = -1;
+    rise_at = -1;
+    credit_at = -1;
+    for (int n = 0; n < 80; n++) begin
+      @(posedge clk);
+      if (t_in < 0 && rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1 && rx_vc[p] == 3'd1)
+        t_in = int'(cycle);
+      if (t_in < 0)
+        continue;
+
+      // partner's ready low in T to T+3
+      if (int'(cycle) == t_in + fall - 2)
+        snk_rst_n[out] <= 1'b0;
+      if (int'(cycle) == t_in + fall + 2)
+        snk_rst_n[out] <= 1'b1;
+      if (fall_at < 0 && tx_ready[out] !== 1'b1)
+        fall_at = int'(cycle);
+      if (fall_at >= 0 && rise_at < 0 && tx_ready[out] === 1'b1)
+        rise_at = int'(cycle);
+      if (credit_at < 0 && rx_credit[p][1] === 1'b1)
+        credit_at = int'(cycle) - t_in;
+
+      if (tx_valid[out] === 1'b1 && tx_head[out] === 1'b1) begin
+        tag = flit_tag(tx_flit[out], found);
+        if (found && tag[23:21] == 3'(p) && tag[20:18] == 3'd1 && int'(tag[17:6]) == seq) begin
+          pins.push_back(int'(cycle));
+          if (take[out])
+            taken.push_back(int'(cycle));
+        end
+      end
+    end
+
+    verdict = "";
+    if (t_in < 0)
+      verdict = " packet not taken at the input";
+    else if (fall_at != t_in + fall || rise_at != t_in + fall + 4)
+      verdict = $sformatf(" bench: ready low from cycle %0d to %0d, planned %0d to %0d", fall_at - t_in,
+                          rise_at - t_in - 1, fall, fall + 3);
+    else begin
+      foreach (pins[k])
+        if (pins[k] >= fall_at + 2 && pins[k] < rise_at)
+          verdict = {verdict, $sformatf(" head on the pins in cycle %0d while ready was low", pins[k] - t_in)};
+      if (taken.size() == 0)
+        verdict = {verdict, $sformatf(" packet lost (credit returned in cycle %0d, head never taken on the output)",
+                                      credit_at)};
+      else if (taken.size() > 1)
+        verdict = {verdict, $sformatf(" packet taken %0d times", taken.size())};
+      else if (taken[0] < rise_at + 3)
+        verdict = {verdict, $sformatf(" packet left in cycle %0d, before ready rose in %0d plus three",
+                                      taken[0] - t_in, rise_at - t_in)};
+      if (errors != errors_before && verdict == "")
+        verdict = " scoreboard error";
+    end
+    if (verdict == "")
+      $display("case %s T=%0d: PASS left in cycle %0d, ready low in %0d to %0d", name, fall, taken[0] - t_in,
+               fall, fall + 3);
+    else begin
+      $display("case %s T=%0d: FAIL%s", name, fall, verdict);
+      fail($sformatf("case %s T=%0d:%s", name, fall, verdict));
+    end
+
+    // a lost packet leaves the scoreboard here so that later checks start clean
+    if (taken.size() == 0)
+      expected[p][1].delete();
+    cycles(20);
+  endtask
+
+  task automatic ready_fall_cases();
+    for (int fall = 3; fall <= 5; fall++)
+      ready_fall_case("ready_fall_xp", 2, 0, fall);
+    for (int fall = 3; fall <= 5; fall++)
+      ready_fall_case("ready_fall_nic0", 1, 6, fall);
+  endtask
+
   // Every output is held and every input VC carries a packet longer than two allowances, so
   // each buffer ends with all of its entries in use and a packet open on every VC. The poisoned
   // tails of the partner's sender reset must then wait for entries freed by the outputs.
@@ -2724,6 +3267,27 @@ module rtr_tb;
       expect_allowance(p, "full buffers");
   endtask
 
+  // The AXI reset leaves the PLL locked, so a STATUS read held from the second AXI cycle after
+  // the reset must return bit 2 set in its first data. Bit 0 is cleared by the reset.
+  task automatic status_after_axi_reset();
+    logic [31:0] value;
+    for (int length = 2; length <= 5; length++) begin
+      @(posedge aclk);
+      rst_axi_n <= 1'b0;
+      repeat (length) @(posedge aclk);
+      rst_axi_n <= 1'b1;
+      u_axi.read(12'h00c, value);
+      if (value[3:0] === 4'b0100)
+        $display("case status_axi_reset length=%0d: PASS first read 0x%08h", length, value);
+      else begin
+        $display("case status_axi_reset length=%0d: FAIL first read 0x%08h, expected 0x00000004", length, value);
+        fail($sformatf("case status_axi_reset length=%0d: first STATUS read 0x%08h, expected 0x00000004",
+                       length, value));
+      end
+      repeat (4) @(posedge aclk);
+    end
+  endtask
+
   task automatic run_resets();
     int start;
     int release_at;
@@ -2735,6 +3299,7 @@ module rtr_tb;
     busy_check = 1'b0;
     link_timing = 1'b1;
     link_cases();
+    ready_fall_cases();
     link_timing = 1'b0;
     gen_length = 8;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -2762,6 +3327,7 @@ module rtr_tb;
     expect_register(12'h00c, 0, 32'h1, "configuration written after the AXI reset");
     expect_register(12'h004, 0, '1, "NODE after the AXI reset");
     expect_register(12'h008, 32'h010101, '1, "RING after the AXI reset");
+    status_after_axi_reset();
     cycles(200);
 
     // a core reset without rewriting samples the reset configuration
@@ -2835,6 +3401,14 @@ module rtr_tb;
       snk_rst_n[3] <= 1'b1;
       cycles(150);
     end
+
+    // every packet not cut by the Y- partner's ready fall arrives
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_mode[p] = GEN_OFF;
+    wait_quiet(2000);
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_mode[p] = GEN_UNIFORM;
+    cycles(150);
 
     // lock loss in mid-packet
     tolerant = 1'b1;
@@ -3060,6 +3634,78 @@ module rtr_tb;
       fail($sformatf("test mode: only %0d test_clk edges checked", test_edges_checked));
   endtask
 
+  // A head waits behind another on its VC while the Z- partner holds its ready low for longer
+  // than the router's 17-bit cycle count wraps with the second head's age added. Both heads must
+  // still leave at the saturated age.
+  localparam int AGE_WAIT = 66500;
+
+  task automatic run_age();
+    int seq [2];
+    int ages [2] = '{100, 65000};
+    int t_in [2];
+    int t_out [2];
+    int got [2];
+    int taken;
+    int left;
+    int want;
+    int tag_seq;
+    logic [31:0] tag;
+    logic found;
+    power_up(xyz(2, 2, 2), xyz(5, 5, 5));
+
+    @(posedge clk);
+    snk_rst_n[5] <= 1'b0;
+    cycles(4);
+    src_enable[0] = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      seq[k] = push_packet(0, 1, xyz(2, 2, 1), 1'b0, ages[k], 1);
+      t_in[k] = -1;
+      t_out[k] = -1;
+      got[k] = -1;
+    end
+    @(posedge clk);
+    src_enable[0] <= 1'b1;
+    taken = 0;
+    while (taken < 2 && cycle < reset_release_cycle + 2000) begin
+      @(posedge clk);
+      if (rx_valid[0] === 1'b1 && rx_ready[0] === 1'b1 && rx_vc[0] == 3'd1)
+        t_in[taken++] = int'(cycle);
+    end
+    if (taken < 2)
+      fail("age case: the two heads were not taken on X+");
+    while (int'(cycle) < t_in[0] + AGE_WAIT - 2)
+      @(posedge clk);
+    snk_rst_n[5] <= 1'b1;
+
+    left = 200;
+    while (left-- > 0 && (t_out[0] < 0 || t_out[1] < 0)) begin
+      @(posedge clk);
+      if (take[5] && tx_head[5] === 1'b1) begin
+        tag = flit_tag(tx_flit[5], found);
+        tag_seq = int'(tag[17:6]);
+        for (int k = 0; k < 2; k++)
+          if (found && tag[23:21] == 3'd0 && tag[20:18] == 3'd1 && tag_seq == seq[k] && t_out[k] < 0) begin
+            t_out[k] = int'(cycle);
+            got[k] = int'(tx_flit[5][34:19]);
+          end
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      want = age_after(ages[k], t_in[k], t_out[k]);
+      if (t_out[k] < 0) begin
+        $display("case age_wait head %0d (age %0d): FAIL not delivered", k, ages[k]);
+        fail($sformatf("age case: head %0d not delivered", k));
+      end else if (got[k] != want) begin
+        $display("case age_wait head %0d (age %0d): FAIL left with age %0d after %0d cycles, expected %0d",
+                 k, ages[k], got[k], t_out[k] - t_in[k], want);
+        fail($sformatf("age case: head %0d left with age %0d, expected %0d", k, got[k], want));
+      end else
+        $display("case age_wait head %0d (age %0d): PASS age %0d after %0d cycles", k, ages[k], got[k],
+                 t_out[k] - t_in[k]);
+    end
+    finish_run();
+  endtask
+
   // main
   string test;
   int limit_us;
@@ -3101,6 +3747,9 @@ module rtr_tb;
       credits_total[p] = 0;
       tx_ready_q1[p] = 1'b0;
       tx_ready_run[p] = 0;
+      ready_seen[p] = 1'b0;
+      cut_window[p] = 0;
+      last_fall[p] = -1;
       idle_run[p] = 0;
       for (int k = 0; k < HISTORY; k++) begin
         accepted_history[p][k] = 0;
@@ -3171,6 +3820,7 @@ module rtr_tb;
       "discard": run_discard();
       "routing": run_routing();
       "review": run_review();
+      "age": run_age();
       default: begin
         fail($sformatf("unknown run %s", test));
         $display("BENCH FAIL");
@@ -3180,8 +3830,12 @@ module rtr_tb;
   end
 
   // watchdog
+  // the age run waits longer than the others
   initial begin
-    limit_us = 60;
+    string run_name;
+    run_name = "";
+    void'($value$plusargs("test=%s", run_name));
+    limit_us = (run_name == "age") ? 120 : 60;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1us);
     fail($sformatf("watchdog: run not finished after %0d us of simulated time", limit_us));
