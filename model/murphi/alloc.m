@@ -107,6 +107,7 @@ var
   hist: array [out_t] of array [0..2] of hist_t;
   credit_ok: array [out_t] of array [ovc_t] of boolean;
   hint_head: array [out_t] of boolean;
+  hint_idle: array [out_t] of boolean;
   hint_body: array [port_t] of array [ivc_t] of boolean;
 
   -- output stages
@@ -246,6 +247,7 @@ begin
       clear_hist(hist[o][k]);
     endfor;
     hint_head[o] := true;
+    hint_idle[o] := true;
     clear_moving(xi[o]);
     idle[o] := 0;
   endfor;
@@ -279,8 +281,10 @@ var
   old_req: array [port_t] of req_t;
   loss: boolean;
   pass_out: out_t;
+  pass_live: array [out_t] of boolean;
   skip: array [out_t] of boolean;
   best: 0..NI;
+  fallback: 0..NI;
   f: flit_t;
   waiting: boolean;
   len: 1..2;
@@ -288,6 +292,7 @@ var
   margin: -2..ALLOW;
   next_ok: array [out_t] of array [ovc_t] of boolean;
   next_hint_head: array [out_t] of boolean;
+  next_hint_idle: array [out_t] of boolean;
   next_hint_body: array [port_t] of array [ivc_t] of boolean;
 begin
   -- hints of the next cycle
@@ -380,6 +385,7 @@ begin
     if win[oo] < NP then
       won[win[oo]] := true;
     endif;
+    next_hint_idle[oo] := win[oo] = NP & !older[oo];
   endfor;
 
   for oo: out_t do
@@ -526,34 +532,52 @@ begin
     endif;
 
     for oo: out_t do
-      skip[oo] := pass_q[p][oo] | (loss & PASS_OVER & oo = pass_out);
+      pass_live[oo] := pass_q[p][oo] & !hint_idle[oo];
+      skip[oo] := pass_live[oo] | (loss & PASS_OVER & oo = pass_out);
     endfor;
     best := NI;
+    fallback := NI;
     for i: ivc_t do
       if spec[p][i] < q[p][i].n then
         f := q[p][i].e[spec[p][i]];
-        if !skip[f.out]
-           & (!HINTS | (f.head ? hint_head[f.out] : hint_body[p][i])) then
-          if best = NI then
-            best := i;
-          elsif f.age > q[p][best].e[spec[p][best]].age then
-            best := i;
+        if !HINTS | (f.head ? hint_head[f.out] : hint_body[p][i]) then
+          if !skip[f.out] then
+            if best = NI then
+              best := i;
+            elsif f.age > q[p][best].e[spec[p][best]].age then
+              best := i;
+            endif;
+          endif;
+          if fallback = NI then
+            fallback := i;
+          elsif f.age > q[p][fallback].e[spec[p][fallback]].age then
+            fallback := i;
           endif;
         endif;
       endif;
     endfor;
+    -- passed-over VCs only when nothing else is ready
+    if best = NI & PASS_OVER & PASS_SET then
+      best := fallback;
+    endif;
+
     -- the hold counter is cleared with the set, because its value does not matter while the set is empty
     if PASS_OVER & PASS_SET then
-      if loss & best < NI then
-        pass_q[p][pass_out] := true;
+      if loss then
+        for oo: out_t do
+          pass_q[p][oo] := skip[oo];
+        endfor;
         hold[p] := PASS_HOLD - 1;
-      elsif best = NI | hold[p] = 0 then
+      elsif hold[p] = 0 then
         for oo: out_t do
           pass_q[p][oo] := false;
         endfor;
-        hold[p] := 0;
       else
+        pass_q[p] := pass_live;
         hold[p] := hold[p] - 1;
+      endif;
+      if forall oo: out_t do !pass_q[p][oo] endforall then
+        hold[p] := 0;
       endif;
     endif;
 
@@ -580,6 +604,7 @@ begin
   endfor;
   credit_ok := next_ok;
   hint_head := next_hint_head;
+  hint_idle := next_hint_idle;
   hint_body := next_hint_body;
 
   -- new packet
