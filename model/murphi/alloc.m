@@ -508,8 +508,10 @@ begin
         xo[p].head := qq.e[0].head;
         xo[p].tail := qq.e[0].tail;
         xo[p].ovc := old_gnt[p].ovc;
-        for k := 0 to QMAX-2 do
-          qq.e[k] := qq.e[k+1];
+        for k := 0 to QMAX-1 do
+          if k < QMAX-1 then
+            qq.e[k] := qq.e[k+1];
+          endif;
         endfor;
         undefine qq.e[QMAX-1];
         qq.n := qq.n - 1;
