@@ -15,8 +15,8 @@ MODEL_RUNS := \
   alloc_two_no_hints|alloc|NO:2 ALLOW:2 SAT:2 AGE_MAX:0 HINTS:false|output idle while a front flit for it is grantable; \
   alloc_two_no_pass_over|alloc|NO:2 ALLOW:2 SAT:2 AGE_MAX:0 PASS_OVER:false|output idle while a front flit for it is grantable; \
   alloc_two_flight_3|alloc|NO:2 ALLOW:2 SAT:2 AGE_MAX:0 FLIGHT:3|grant without a credit; \
-  alloc_three|alloc|NP:1 NI:3 NO:3 NV:1 ALLOW:2 SAT:2 AGE_MAX:0 OLDER:7|pass; \
-  alloc_three_no_pass_set|alloc|NP:1 NI:3 NO:3 NV:1 ALLOW:2 SAT:2 AGE_MAX:0 OLDER:7 PASS_SET:false|output idle while a front flit for it is grantable
+  alloc_three|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER:3|pass; \
+  alloc_three_no_pass_set|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER:3 PASS_SET:false|output idle while a front flit for it is grantable
 
 .PHONY: model
 model:
