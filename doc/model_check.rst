@@ -24,7 +24,7 @@ passes only when the verifier reports exactly that error. Everything is built in
      - none
      - no error
      - 405,278
-     - 54 s
+     - 37 s
    * - ``link_ready_low_1``
      - ``READY_LOW = 1``
      - no credit duplicated (invariant fails)
@@ -43,13 +43,13 @@ passes only when the verifier reports exactly that error. Everything is built in
    * - ``alloc``
      - none
      - no error
-     - 275,754
-     - 25 s
+     - 251,888
+     - 22 s
    * - ``alloc_two``
      - ``NO = 2``, ``ALLOW = 2``, ``SAT = 2``, ``AGE_MAX = 0``
      - no error
-     - 465,484
-     - 48 s
+     - 440,160
+     - 47 s
    * - ``alloc_two_drop_is_loss``
      - as ``alloc_two``, ``DROP_IS_LOSS = true``
      - output idle while a front flit for it is grantable
@@ -71,26 +71,25 @@ passes only when the verifier reports exactly that error. Everything is built in
      - varies
      - under 5 s
    * - ``alloc_three``
-     - ``NP = 1``, ``NI = 3``, ``NO = 3``, ``NV = 1``, ``ALLOW = 2``, ``SAT = 2``,
-       ``AGE_MAX = 0``, ``OLDER = 7``
+     - ``NP = 1``, ``NI = 3``, ``NO = 3``, ``NV = 1``, ``QMAX = 1``, ``ALLOW = 2``,
+       ``SAT = 2``, ``AGE_MAX = 0``, ``PACKETS = 3``, ``OLDER = 3``
      - no error
      - fails
-     - about 1 min
+     - under 5 s
    * - ``alloc_three_no_pass_set``
      - as ``alloc_three``, ``PASS_SET = false``
      - output idle while a front flit for it is grantable
      - varies
-     - under 40 s
+     - under 5 s
 
 State counts of the passing configurations repeat exactly. The count and the time at which a
 counterexample is reported depend on the order in which the two threads meet it, so they vary
 from run to run.
 
-``alloc_three`` does not pass at present. It reports the bounded-wait error with rule 4 as
-written (see Counterexamples), so ``make model`` exits non-zero. A complete run of it has not
-been seen. With ``WAIT`` = 8 it explored more than three million states in ten minutes without
-finishing, with ``PASS_HOLD`` = 16 and with ``PASS_HOLD`` = 4, so a form of it that passes will
-need further cuts to stay within the limit.
+``alloc_three`` does not pass. The verifier reports the bounded-wait error with rule 4 as the RTL
+has it (see Counterexamples), so ``make model`` exits non-zero. With that error taken out of the
+model, the configuration explores 268,856 states in about one minute on two threads, so a rule
+that keeps the bound can be checked within the limit.
 
 Credit link
 -----------
@@ -173,7 +172,8 @@ queue per VC with its committed and speculative state, the pass-over set with it
 request register, and a record of the request whose outcome arrives next (VC, output and position
 behind the committed front). The allocator has the drop flags, the grant registers, ownership, the
 binding table, the rotation pointer of each output, the grant history of three cycles, the
-registered credit view (one bit per output VC) and the registered hints. The output stage has a
+registered credit view (one bit per output VC) and the registered head, body and idle hints. The
+output stage has a
 credit counter per output VC, the registered report saturated at ``SAT``, and a downstream buffer
 that returns at most one credit per cycle. A grant reaches the report four cycles after it is made,
 as in the RTL. New packets of one or two flits arrive at any time, four packets per run.
@@ -188,14 +188,25 @@ to either output.
 ``alloc_three`` holds a single port with three input VCs and three outputs with one output VC
 each, so that the port can hold front flits for three outputs. The older streams of the other
 ports are a free choice, for each output and cycle, of an older request that wins the output
-(``OLDER`` gives the outputs that such streams can take, all three here). Such a stream uses an
-output VC and credits of its own, so it never takes the port's output VCs or credits, and its
-flits are not carried through the crossbar and the output stage. The abstraction leaves out the
-age compare and ties between ports, the drops and replays of the other ports, and competition
-for the output VCs that the port itself uses. The configuration uses an allowance and saturation
-of two, equal ages (the port then selects the lowest eligible VC) and ``PASS_HOLD`` = 16 as in
-the RTL. With one output VC per output it leaves out the rotation pointer and the choice between
-free output VCs.
+(``OLDER`` gives the outputs that such streams can take). Such a stream uses an output VC and
+credits of its own, so it never takes the port's output VCs or credits, and its flits are not
+carried through the crossbar and the output stage. An output taken by such a stream is not idle
+for the idle hint. The abstraction leaves out the age compare and ties between ports, the drops
+and replays of the other ports, and competition for the output VCs that the port itself uses.
+The configuration uses an allowance and saturation of two, equal ages (the port then selects the
+lowest ready VC) and ``PASS_HOLD`` = 16 as in the RTL. With one output VC per output it leaves
+out the rotation pointer and the choice between free output VCs.
+
+To complete within the limit, ``alloc_three`` is cut to one entry per input VC, three packets
+per run and older streams at outputs 0 and 1 (``OLDER`` = 3). Every packet is then a single
+flit, so bodies, bindings, ownership and the body hint are not exercised there (``alloc`` and
+``alloc_two`` check them), and no VC holds a second packet behind its front. Runs in which older
+streams take all three outputs are left out. The outputs are interchangeable in this
+configuration and packets go to any VC, so the choice of outputs 0 and 1 loses nothing else. The
+larger forms, with the bounded-wait error taken out, do not fit in the limit. Two entries per VC
+with three packets, and one entry with four packets, each passed 1.6 million states before the
+run was stopped, and one entry with three packets and older streams at all three outputs took
+over six minutes for 853,892 states.
 
 The model checks:
 
@@ -237,15 +248,16 @@ Rules of the allocation pipeline
 #. On a loss the port restores every VC to its committed state and selects again in the same
    cycle. The record of the dropped request is cleared, so its outcome is not taken as a second
    loss. Each port keeps a pass-over set (``pass_q``, one bit per output) and a hold counter, both
-   cleared by reset. Every selection passes over the VCs whose front flit goes to an output in the
-   set, and the replay after a loss also passes over the lost request's output. When the replay
-   selects a VC, the lost output is added to the set and the counter is loaded with
-   ``PASS_HOLD`` - 1 (``PASS_HOLD`` is 16 in the RTL). When the replay finds no eligible VC, the set
-   and the counter are cleared and the port raises no request. In a cycle without a loss the set
-   is cleared after the selection if that selection found no eligible VC or the counter is zero,
-   and otherwise the counter is decremented. A refused output is therefore passed over for
-   ``PASS_HOLD`` cycles after the last loss, and a port with nothing else to send retries it at
-   once.
+   cleared by reset. The allocator registers for each output whether it had no winner in the
+   cycle (``hint_idle``), and the port sees it one cycle later, as it sees the head hint. The live
+   set is ``pass_q`` less the outputs whose idle hint is set. The speculative selection uses the
+   live set, and the replay after a loss uses the live set with the lost request's output added.
+   A VC is ready when its count and its hint allow it, and fresh when it is ready and its front
+   flit goes to an output outside the set. The selection takes the oldest fresh VC, or the oldest
+   ready VC when none is fresh, so a port requests whenever a VC is ready. At the end of a cycle
+   with a loss the set takes the replay's set and the counter is loaded with ``PASS_HOLD`` - 1
+   (``PASS_HOLD`` is 16 in the RTL). Without a loss the set is cleared when the counter is zero,
+   and otherwise it takes the live set and the counter is decremented.
 #. The hints are registered from the allocator's view of the current cycle (the free VCs and the
    body view of each binding, before the current cycle's grants). A port uses them in the next
    cycle to select the request that is arbitrated in the cycle after.
@@ -290,22 +302,59 @@ outputs 0, 1 and 2 on VCs 0, 1 and 2 while older streams take outputs 0 and 1 in
 VC 0 loses at output 0, and the replay passes over output 0 and selects VC 1, which loses at
 output 1. That replay passes over output 1 only and selects VC 0 again. The two refusals
 alternate, and output 2 stays idle for as long as outputs 0 and 1 are busy, although the port
-holds a grantable head for it. The pass-over set of rule 4 fixes this case.
+holds a grantable head for it. The pass-over set of rule 4 ends this alternation while outputs 0
+and 1 are busy in every cycle.
 
-``alloc_three`` does not pass with rule 4 as written. The verifier reports the bounded-wait error
-after an older stream has refused the port at one output once and at each of the other two outputs
-once. In the shortest trace, found on one thread, the port holds heads for output 0 on VC 0, for
-output 1 on VC 1 and for output 2 on VC 2. Output 0 refuses VC 0 in cycle 3, the replay of cycle 4
-selects VC 1 with output 0 in the set, and output 0 is free from then on. Output 1 refuses VC 1 in
-cycle 5, and the replay of cycle 6 selects VC 2 with outputs 0 and 1 in the set. Output 2 refuses
-VC 2 in cycle 7, in which the selection finds no eligible VC, so the set is cleared and no request
-is raised. VC 0 is selected again only in the replay of cycle 8, and output 0 is idle in cycles 4
-to 8 while the port is granted nothing and holds a grantable head for it. Every refusal of another
-output costs the port two cycles (the loss and the dropped request behind it), so the wait grows
-with the number of outputs that the port's VCs hold. The verifier also reports the error with
-``WAIT`` = 5, and with older streams at outputs 0 and 1 only (``OLDER`` = 3). In the latter case
-the selection after the set is cleared takes the lower VC for the busy output 1 again before the VC
-for the free output 0.
+``alloc_three`` does not pass with rule 4. In the shortest trace, found on one thread, the port
+holds heads for output 0 on VC 0, for output 1 on VC 1 and for output 2 on VC 2, and older
+streams take output 0 in cycles 3 and 7 and output 1 in cycle 5.
+
+.. list-table:: Shortest trace of ``alloc_three``
+   :header-rows: 1
+
+   * - cycle
+     - allocator
+     - port
+     - set after the cycle
+   * - 1
+     - nothing to arbitrate
+     - head for output 0 arrives on VC 0
+     - empty
+   * - 2
+     - nothing to arbitrate
+     - selects VC 0, head for output 2 arrives on VC 2
+     - empty
+   * - 3
+     - older stream wins output 0, VC 0 refused
+     - selects VC 2 ahead of its outcome, head for output 1 arrives on VC 1
+     - empty
+   * - 4
+     - VC 2 dropped, outputs 0, 1 and 2 idle
+     - sees the loss, replay passes over output 0 and selects VC 1
+     - output 0
+   * - 5
+     - older stream wins output 1, VC 1 refused
+     - output 0 leaves the set by its idle hint, selects VC 0
+     - empty
+   * - 6
+     - VC 0 dropped, outputs 0, 1 and 2 idle
+     - sees the loss, replay passes over output 1 and selects VC 0
+     - output 1
+   * - 7
+     - older stream wins output 0, VC 0 refused
+     -
+     -
+
+Output 2 has no winner in cycles 3 to 7 while the port is granted nothing and holds a grantable
+head for it, which breaks the bound in cycle 7. The cause is the idle hint. An output that
+refuses the port in cycle t has no winner in cycle t + 1 unless its older stream wins again,
+because the port's next request is dropped in that cycle. The output then leaves the set in
+cycle t + 2, before the port has tried any other output, and the lower VC for it is selected
+again ahead of the VC for output 2. In longer traces the older streams keep this up, each taking
+its output once every four cycles, exactly when the port's request for it arrives, so outputs 0
+and 1 refuse the port alternately as in ``alloc_three_no_pass_set``. The verifier reports the
+error in cycle ``WAIT`` + 3 for every bound tried (``WAIT`` = 4, 6, 8, 16 and 24). The pattern
+repeats every four cycles, so the wait has no bound under rule 4.
 
 Testbench cases
 ---------------
