@@ -16,6 +16,7 @@ const
   PASS_HOLD: 16;
   HINTS: true;
   OLDER: 0;
+  OLDER_STEADY: 0;
 
 type
   port_t: 0..NP-1;
@@ -25,6 +26,7 @@ type
   age_t: 0..AGE_MAX;
   kind_t: enum { short, long };
   credit_t: 0..ALLOW;
+  stream_t: enum { unstarted, running, ended };
   report_t: 0..SAT;
 
   flit_t: record
@@ -121,6 +123,9 @@ var
 
   -- packets still to come
   left: 0..PACKETS;
+
+  -- steady older streams
+  steady: stream_t;
 
 function present(o: out_t; v: ovc_t): boolean;
 begin
@@ -252,14 +257,17 @@ begin
     idle[o] := 0;
   endfor;
   left := PACKETS;
+  steady := unstarted;
 end;
 
-ruleset ip: 0..NP; ii: ivc_t; kind: kind_t; io: out_t; ia: age_t; cr: 0..NO*NV; os: 0..OLDER do
+ruleset ip: 0..NP; ii: ivc_t; kind: kind_t; io: out_t; ia: age_t; cr: 0..NO*NV; os: 0..(OLDER | OLDER_STEADY) do
 rule "cycle"
   (ip = NP -> (ii = 0 & kind = short & io = 0 & ia = 0))
   & (ip < NP -> (left > 0 & q[ip][ii].n + (kind = long ? 2 : 1) <= QMAX & (NP > 1 & ip = 0 -> io = 0)))
   & (cr < NO*NV -> (present(cr / NV, cr % NV) & credit[cr / NV][cr % NV] < ALLOW))
-  & (os | OLDER) = OLDER
+  & (os | OLDER | OLDER_STEADY) = (OLDER | OLDER_STEADY)
+  & ((os & OLDER_STEADY) = 0 | (os & OLDER_STEADY) = OLDER_STEADY)
+  & (steady = ended -> (os & OLDER_STEADY) = 0)
 ==>
 var
   m: moving_t;
@@ -368,6 +376,14 @@ begin
   for oo: out_t do
     older[oo] := ((os >> oo) & 1) = 1;
   endfor;
+  -- a steady stream may end, so that the liveness property can hold
+  if OLDER_STEADY != 0 then
+    if steady = unstarted & (os & OLDER_STEADY) != 0 then
+      steady := running;
+    elsif steady = running & (os & OLDER_STEADY) = 0 then
+      steady := ended;
+    endif;
+  endif;
 
   for oo: out_t do
     win[oo] := NP;
