@@ -16,7 +16,9 @@ MODEL_RUNS := \
   alloc_two_no_pass_over|alloc|NO:2 ALLOW:2 SAT:2 AGE_MAX:0 PASS_OVER:false|output idle while a front flit for it is grantable; \
   alloc_two_flight_3|alloc|NO:2 ALLOW:2 SAT:2 AGE_MAX:0 FLIGHT:3|grant without a credit; \
   alloc_three|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER:3|pass; \
-  alloc_three_no_pass_set|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER:3 PASS_SET:false|output idle while a front flit for it is grantable
+  alloc_three_no_pass_set|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER:3 PASS_SET:false|output idle while a front flit for it is grantable; \
+  alloc_three_steady|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER_STEADY:3|pass; \
+  alloc_three_steady_no_pass_set|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER_STEADY:3 PASS_SET:false|output idle while a front flit for it is grantable
 
 .PHONY: model
 model:
@@ -56,6 +58,6 @@ model:
 	    if [ $$rc -ne 0 ] && grep -A2 'error trace for' $(MODEL_DIR)/$$name.log | grep -qF "$$expect"; then result="PASS (counterexample: $$expect)"; \
 	    else result="FAIL (expected counterexample: $$expect)"; failed=1; fi; \
 	  fi; \
-	  printf '%-24s %-60s %s, %s s\n' "$$name" "$$result" "$$states" "$$secs"; \
+	  printf '%-32s %-60s %s, %s s\n' "$$name" "$$result" "$$states" "$$secs"; \
 	done; \
 	exit $$failed
