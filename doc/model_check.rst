@@ -81,6 +81,17 @@ passes only when the verifier reports exactly that error. Everything is built in
      - output idle while a front flit for it is grantable
      - varies
      - under 5 s
+   * - ``alloc_three_steady``
+     - ``NP = 1``, ``NI = 3``, ``NO = 3``, ``NV = 1``, ``QMAX = 1``, ``ALLOW = 2``,
+       ``SAT = 2``, ``AGE_MAX = 0``, ``PACKETS = 3``, ``OLDER_STEADY = 3``
+     - no error
+     - 30,233
+     - 4 s
+   * - ``alloc_three_steady_no_pass_set``
+     - as ``alloc_three_steady``, ``PASS_SET = false``
+     - output idle while a front flit for it is grantable
+     - varies
+     - under 5 s
 
 State counts of the passing configurations repeat exactly. The count and the time at which a
 counterexample is reported depend on the order in which the two threads meet it, so they vary
@@ -208,6 +219,15 @@ with three packets, and one entry with four packets, each passed 1.6 million sta
 run was stopped, and one entry with three packets and older streams at all three outputs took
 over six minutes for 853,892 states.
 
+``alloc_three_steady`` has the same cut, with steady older streams in place of the free choice.
+From a cycle that is a free choice on, such streams take every output in ``OLDER_STEADY``
+together in every cycle, and ``OLDER`` is 0, so no other output is ever taken. With
+``OLDER_STEADY`` = 3 the port can hold front flits for outputs 0, 1 and 2 while outputs 0 and 1
+are busy in every cycle, which is the case that the specification gives for the pass-over set.
+The streams may also end, and they do not come back after that. The end is needed for the
+liveness check, and runs in which the streams never end are still covered, because the bound is
+checked in every cycle. The configuration holds the bound of four and fails with a bound of three.
+
 The model checks:
 
 * No grant is made for an output VC whose counter, less the grants still on their way to the
@@ -302,8 +322,14 @@ outputs 0, 1 and 2 on VCs 0, 1 and 2 while older streams take outputs 0 and 1 in
 VC 0 loses at output 0, and the replay passes over output 0 and selects VC 1, which loses at
 output 1. That replay passes over output 1 only and selects VC 0 again. The two refusals
 alternate, and output 2 stays idle for as long as outputs 0 and 1 are busy, although the port
-holds a grantable head for it. The pass-over set of rule 4 ends this alternation while outputs 0
-and 1 are busy in every cycle.
+holds a grantable head for it. ``alloc_three_steady_no_pass_set`` shows the same alternation with
+steady streams. In its shortest trace, found on one thread, the streams start in cycle 3, VC 0 is
+refused in cycles 3 and 7 and VC 1 in cycle 5, and output 2 is idle from cycle 3 until the bound
+breaks in cycle 7. The pass-over set of rule 4 ends this alternation while outputs 0 and 1 are
+busy in every cycle, and ``alloc_three_steady`` passes. There output 0 stays in the set, because
+it is never idle, so the port selects VC 2 in cycle 5 while VC 1 is refused. That request is
+dropped in cycle 6 and the replay, which passes over outputs 0 and 1, selects VC 2 again. It is
+granted in cycle 7, after four idle cycles of output 2.
 
 ``alloc_three`` does not pass with rule 4. In the shortest trace, found on one thread, the port
 holds heads for output 0 on VC 0, for output 1 on VC 1 and for output 2 on VC 2, and older
@@ -354,7 +380,9 @@ again ahead of the VC for output 2. In longer traces the older streams keep this
 its output once every four cycles, exactly when the port's request for it arrives, so outputs 0
 and 1 refuse the port alternately as in ``alloc_three_no_pass_set``. The verifier reports the
 error in cycle ``WAIT`` + 3 for every bound tried (``WAIT`` = 4, 6, 8, 16 and 24). The pattern
-repeats every four cycles, so the wait has no bound under rule 4.
+repeats every four cycles, so the wait has no bound under rule 4. In the router the older streams
+are packets older than the port's own, so such a pattern lasts only while older traffic lasts
+(age priority), until the ages saturate at 65,535 and ties go to the lower port.
 
 Testbench cases
 ---------------
