@@ -24,7 +24,7 @@ passes only when the verifier reports exactly that error. Everything is built in
      - none
      - no error
      - 405,278
-     - 54 s
+     - 37 s
    * - ``link_ready_low_1``
      - ``READY_LOW = 1``
      - no credit duplicated (invariant fails)
@@ -43,13 +43,13 @@ passes only when the verifier reports exactly that error. Everything is built in
    * - ``alloc``
      - none
      - no error
-     - 275,754
-     - 33 s
+     - 251,888
+     - 22 s
    * - ``alloc_two``
      - ``NO = 2``, ``ALLOW = 2``, ``SAT = 2``, ``AGE_MAX = 0``
      - no error
-     - 461,193
-     - 63 s
+     - 440,160
+     - 47 s
    * - ``alloc_two_drop_is_loss``
      - as ``alloc_two``, ``DROP_IS_LOSS = true``
      - output idle while a front flit for it is grantable
@@ -70,10 +70,37 @@ passes only when the verifier reports exactly that error. Everything is built in
      - grant without a credit
      - varies
      - under 5 s
+   * - ``alloc_three``
+     - ``NP = 1``, ``NI = 3``, ``NO = 3``, ``NV = 1``, ``QMAX = 1``, ``ALLOW = 2``,
+       ``SAT = 2``, ``AGE_MAX = 0``, ``PACKETS = 3``, ``OLDER = 3``
+     - no error
+     - fails
+     - under 5 s
+   * - ``alloc_three_no_pass_set``
+     - as ``alloc_three``, ``PASS_SET = false``
+     - output idle while a front flit for it is grantable
+     - varies
+     - under 5 s
+   * - ``alloc_three_steady``
+     - ``NP = 1``, ``NI = 3``, ``NO = 3``, ``NV = 1``, ``QMAX = 1``, ``ALLOW = 2``,
+       ``SAT = 2``, ``AGE_MAX = 0``, ``PACKETS = 3``, ``OLDER_STEADY = 3``
+     - no error
+     - 30,233
+     - 4 s
+   * - ``alloc_three_steady_no_pass_set``
+     - as ``alloc_three_steady``, ``PASS_SET = false``
+     - output idle while a front flit for it is grantable
+     - varies
+     - under 5 s
 
 State counts of the passing configurations repeat exactly. The count and the time at which a
 counterexample is reported depend on the order in which the two threads meet it, so they vary
 from run to run.
+
+``alloc_three`` does not pass. The verifier reports the bounded-wait error with rule 4 as the RTL
+has it (see Counterexamples), so ``make model`` exits non-zero. With that error taken out of the
+model, the configuration explores 268,856 states in about one minute on two threads, so a rule
+that keeps the bound can be checked within the limit.
 
 Credit link
 -----------
@@ -152,14 +179,15 @@ Allocation pipeline
 
 ``alloc.m`` holds two input ports with two input VCs each and the allocator, crossbar and output
 stages, cycle by cycle from VC selection (cycle 2) to the output stage (cycle 6). Each port has a
-queue per VC with its committed and speculative state, the request register, and a record of the
-request whose outcome arrives next (VC, output and position behind the committed front). The
-allocator has the drop flags, the grant registers, ownership, the binding table, the rotation
-pointer of each output, the grant history of three cycles, the registered credit view (one bit
-per output VC) and the registered hints. The output stage has a credit counter per output VC,
-the registered report saturated at ``SAT``, and a downstream buffer that returns at most one
-credit per cycle. A grant reaches the report four cycles after it is made, as in the RTL. New
-packets of one or two flits arrive at any time, four packets per run.
+queue per VC with its committed and speculative state, the pass-over set with its hold counter, the
+request register, and a record of the request whose outcome arrives next (VC, output and position
+behind the committed front). The allocator has the drop flags, the grant registers, ownership, the
+binding table, the rotation pointer of each output, the grant history of three cycles, the
+registered credit view (one bit per output VC) and the registered head, body and idle hints. The
+output stage has a
+credit counter per output VC, the registered report saturated at ``SAT``, and a downstream buffer
+that returns at most one credit per cycle. A grant reaches the report four cycles after it is made,
+as in the RTL. New packets of one or two flits arrive at any time, four packets per run.
 
 ``alloc`` has one output with two output VCs, an allowance of six and a report saturated at five.
 The saturation is used and lies above the four grants in flight, as 7 lies above 4 in the RTL.
@@ -167,6 +195,38 @@ Packet ages are 0 and 1. ``alloc_two`` adds a second output with one output VC, 
 can hold VCs for two outputs. To stay within the time limit it uses an allowance and saturation
 of two and equal ages. Port 0 then sends only to output 0 and wins every tie, and port 1 sends
 to either output.
+
+``alloc_three`` holds a single port with three input VCs and three outputs with one output VC
+each, so that the port can hold front flits for three outputs. The older streams of the other
+ports are a free choice, for each output and cycle, of an older request that wins the output
+(``OLDER`` gives the outputs that such streams can take). Such a stream uses an output VC and
+credits of its own, so it never takes the port's output VCs or credits, and its flits are not
+carried through the crossbar and the output stage. An output taken by such a stream is not idle
+for the idle hint. The abstraction leaves out the age compare and ties between ports, the drops
+and replays of the other ports, and competition for the output VCs that the port itself uses.
+The configuration uses an allowance and saturation of two, equal ages (the port then selects the
+lowest ready VC) and ``PASS_HOLD`` = 16 as in the RTL. With one output VC per output it leaves
+out the rotation pointer and the choice between free output VCs.
+
+To complete within the limit, ``alloc_three`` is cut to one entry per input VC, three packets
+per run and older streams at outputs 0 and 1 (``OLDER`` = 3). Every packet is then a single
+flit, so bodies, bindings, ownership and the body hint are not exercised there (``alloc`` and
+``alloc_two`` check them), and no VC holds a second packet behind its front. Runs in which older
+streams take all three outputs are left out. The outputs are interchangeable in this
+configuration and packets go to any VC, so the choice of outputs 0 and 1 loses nothing else. The
+larger forms, with the bounded-wait error taken out, do not fit in the limit. Two entries per VC
+with three packets, and one entry with four packets, each passed 1.6 million states before the
+run was stopped, and one entry with three packets and older streams at all three outputs took
+over six minutes for 853,892 states.
+
+``alloc_three_steady`` has the same cut, with steady older streams in place of the free choice.
+From a cycle that is a free choice on, such streams take every output in ``OLDER_STEADY``
+together in every cycle, and ``OLDER`` is 0, so no other output is ever taken. With
+``OLDER_STEADY`` = 3 the port can hold front flits for outputs 0, 1 and 2 while outputs 0 and 1
+are busy in every cycle, which is the case that the specification gives for the pass-over set.
+The streams may also end, and they do not come back after that. The end is needed for the
+liveness check, and runs in which the streams never end are still covered, because the bound is
+checked in every cycle. The configuration holds the bound of four and fails with a bound of three.
 
 The model checks:
 
@@ -206,8 +266,18 @@ Rules of the allocation pipeline
    request of the same VC when a grant advances the front. A grant for a flit that is not the
    committed front is an error.
 #. On a loss the port restores every VC to its committed state and selects again in the same
-   cycle, passing over the VCs whose front flit has the lost request's output. The record of the
-   dropped request is cleared, so its outcome is not taken as a second loss.
+   cycle. The record of the dropped request is cleared, so its outcome is not taken as a second
+   loss. Each port keeps a pass-over set (``pass_q``, one bit per output) and a hold counter, both
+   cleared by reset. The allocator registers for each output whether it had no winner in the
+   cycle (``hint_idle``), and the port sees it one cycle later, as it sees the head hint. The live
+   set is ``pass_q`` less the outputs whose idle hint is set. The speculative selection uses the
+   live set, and the replay after a loss uses the live set with the lost request's output added.
+   A VC is ready when its count and its hint allow it, and fresh when it is ready and its front
+   flit goes to an output outside the set. The selection takes the oldest fresh VC, or the oldest
+   ready VC when none is fresh, so a port requests whenever a VC is ready. At the end of a cycle
+   with a loss the set takes the replay's set and the counter is loaded with ``PASS_HOLD`` - 1
+   (``PASS_HOLD`` is 16 in the RTL). Without a loss the set is cleared when the counter is zero,
+   and otherwise it takes the live set and the counter is decremented.
 #. The hints are registered from the allocator's view of the current cycle (the free VCs and the
    body view of each binding, before the current cycle's grants). A port uses them in the next
    cycle to select the request that is arbitrated in the cycle after.
@@ -245,6 +315,74 @@ output 0 is granted in cycles t-4 and t-2 with an allowance of two. The report o
 not yet show the grant of cycle t-4, so the view in cycle t is one, and the next flit for that
 VC is granted with no credit left. Rule 1 fixes it. In ``alloc`` the allowance of six is not
 exhausted by four packets, so the same change passes there.
+
+``alloc_three_no_pass_set`` keeps the earlier form of rule 4, in which only the replay passes over
+the lost request's output and nothing is kept from earlier losses. The port holds heads for
+outputs 0, 1 and 2 on VCs 0, 1 and 2 while older streams take outputs 0 and 1 in every cycle.
+VC 0 loses at output 0, and the replay passes over output 0 and selects VC 1, which loses at
+output 1. That replay passes over output 1 only and selects VC 0 again. The two refusals
+alternate, and output 2 stays idle for as long as outputs 0 and 1 are busy, although the port
+holds a grantable head for it. ``alloc_three_steady_no_pass_set`` shows the same alternation with
+steady streams. In its shortest trace, found on one thread, the streams start in cycle 3, VC 0 is
+refused in cycles 3 and 7 and VC 1 in cycle 5, and output 2 is idle from cycle 3 until the bound
+breaks in cycle 7. The pass-over set of rule 4 ends this alternation while outputs 0 and 1 are
+busy in every cycle, and ``alloc_three_steady`` passes. There output 0 stays in the set, because
+it is never idle, so the port selects VC 2 in cycle 5 while VC 1 is refused. That request is
+dropped in cycle 6 and the replay, which passes over outputs 0 and 1, selects VC 2 again. It is
+granted in cycle 7, after four idle cycles of output 2.
+
+``alloc_three`` does not pass with rule 4. In the shortest trace, found on one thread, the port
+holds heads for output 0 on VC 0, for output 1 on VC 1 and for output 2 on VC 2, and older
+streams take output 0 in cycles 3 and 7 and output 1 in cycle 5.
+
+.. list-table:: Shortest trace of ``alloc_three``
+   :header-rows: 1
+
+   * - cycle
+     - allocator
+     - port
+     - set after the cycle
+   * - 1
+     - nothing to arbitrate
+     - head for output 0 arrives on VC 0
+     - empty
+   * - 2
+     - nothing to arbitrate
+     - selects VC 0, head for output 2 arrives on VC 2
+     - empty
+   * - 3
+     - older stream wins output 0, VC 0 refused
+     - selects VC 2 ahead of its outcome, head for output 1 arrives on VC 1
+     - empty
+   * - 4
+     - VC 2 dropped, outputs 0, 1 and 2 idle
+     - sees the loss, replay passes over output 0 and selects VC 1
+     - output 0
+   * - 5
+     - older stream wins output 1, VC 1 refused
+     - output 0 leaves the set by its idle hint, selects VC 0
+     - empty
+   * - 6
+     - VC 0 dropped, outputs 0, 1 and 2 idle
+     - sees the loss, replay passes over output 1 and selects VC 0
+     - output 1
+   * - 7
+     - older stream wins output 0, VC 0 refused
+     -
+     -
+
+Output 2 has no winner in cycles 3 to 7 while the port is granted nothing and holds a grantable
+head for it, which breaks the bound in cycle 7. The cause is the idle hint. An output that
+refuses the port in cycle t has no winner in cycle t + 1 unless its older stream wins again,
+because the port's next request is dropped in that cycle. The output then leaves the set in
+cycle t + 2, before the port has tried any other output, and the lower VC for it is selected
+again ahead of the VC for output 2. In longer traces the older streams keep this up, each taking
+its output once every four cycles, exactly when the port's request for it arrives, so outputs 0
+and 1 refuse the port alternately as in ``alloc_three_no_pass_set``. The verifier reports the
+error in cycle ``WAIT`` + 3 for every bound tried (``WAIT`` = 4, 6, 8, 16 and 24). The pattern
+repeats every four cycles, so the wait has no bound under rule 4. In the router the older streams
+are packets older than the port's own, so such a pattern lasts only while older traffic lasts
+(age priority), until the ages saturate at 65,535 and ties go to the lower port.
 
 Testbench cases
 ---------------

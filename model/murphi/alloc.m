@@ -12,7 +12,11 @@ const
   AGE_MAX: 1;
   DROP_IS_LOSS: false;
   PASS_OVER: true;
+  PASS_SET: true;
+  PASS_HOLD: 16;
   HINTS: true;
+  OLDER: 0;
+  OLDER_STEADY: 0;
 
 type
   port_t: 0..NP-1;
@@ -22,6 +26,7 @@ type
   age_t: 0..AGE_MAX;
   kind_t: enum { short, long };
   credit_t: 0..ALLOW;
+  stream_t: enum { unstarted, running, ended };
   report_t: 0..SAT;
 
   flit_t: record
@@ -89,6 +94,8 @@ var
   -- ports
   q: array [port_t] of array [ivc_t] of queue_t;
   spec: array [port_t] of array [ivc_t] of 0..QMAX;
+  pass_q: array [port_t] of array [out_t] of boolean;
+  hold: array [port_t] of 0..PASS_HOLD-1;
   req: array [port_t] of req_t;
   sent: array [port_t] of sent_t;
   xo: array [port_t] of moving_t;
@@ -102,6 +109,7 @@ var
   hist: array [out_t] of array [0..2] of hist_t;
   credit_ok: array [out_t] of array [ovc_t] of boolean;
   hint_head: array [out_t] of boolean;
+  hint_idle: array [out_t] of boolean;
   hint_body: array [port_t] of array [ivc_t] of boolean;
 
   -- output stages
@@ -115,6 +123,9 @@ var
 
   -- packets still to come
   left: 0..PACKETS;
+
+  -- steady older streams
+  steady: stream_t;
 
 function present(o: out_t; v: ovc_t): boolean;
 begin
@@ -209,6 +220,10 @@ begin
       clear_bind(bind[p][i]);
       hint_body[p][i] := true;
     endfor;
+    for o: out_t do
+      pass_q[p][o] := false;
+    endfor;
+    hold[p] := 0;
     clear_req(req[p]);
     sent[p].valid := false;
     undefine sent[p].ivc;
@@ -237,17 +252,22 @@ begin
       clear_hist(hist[o][k]);
     endfor;
     hint_head[o] := true;
+    hint_idle[o] := true;
     clear_moving(xi[o]);
     idle[o] := 0;
   endfor;
   left := PACKETS;
+  steady := unstarted;
 end;
 
-ruleset ip: 0..NP; ii: ivc_t; kind: kind_t; io: out_t; ia: age_t; cr: 0..NO*NV do
+ruleset ip: 0..NP; ii: ivc_t; kind: kind_t; io: out_t; ia: age_t; cr: 0..NO*NV; os: 0..(OLDER | OLDER_STEADY) do
 rule "cycle"
   (ip = NP -> (ii = 0 & kind = short & io = 0 & ia = 0))
-  & (ip < NP -> (left > 0 & q[ip][ii].n + (kind = long ? 2 : 1) <= QMAX & (ip = 0 -> io = 0)))
+  & (ip < NP -> (left > 0 & q[ip][ii].n + (kind = long ? 2 : 1) <= QMAX & (NP > 1 & ip = 0 -> io = 0)))
   & (cr < NO*NV -> (present(cr / NV, cr % NV) & credit[cr / NV][cr % NV] < ALLOW))
+  & (os | OLDER | OLDER_STEADY) = (OLDER | OLDER_STEADY)
+  & ((os & OLDER_STEADY) = 0 | (os & OLDER_STEADY) = OLDER_STEADY)
+  & (steady = ended -> (os & OLDER_STEADY) = 0)
 ==>
 var
   m: moving_t;
@@ -258,6 +278,7 @@ var
   dropped: array [port_t] of boolean;
   live: array [port_t] of boolean;
   win: array [out_t] of 0..NP;
+  older: array [out_t] of boolean;
   won: array [port_t] of boolean;
   pick: 0..NV;
   granted: boolean;
@@ -268,7 +289,10 @@ var
   old_req: array [port_t] of req_t;
   loss: boolean;
   pass_out: out_t;
+  pass_live: array [out_t] of boolean;
+  skip: array [out_t] of boolean;
   best: 0..NI;
+  fallback: 0..NI;
   f: flit_t;
   waiting: boolean;
   len: 1..2;
@@ -276,6 +300,7 @@ var
   margin: -2..ALLOW;
   next_ok: array [out_t] of array [ovc_t] of boolean;
   next_hint_head: array [out_t] of boolean;
+  next_hint_idle: array [out_t] of boolean;
   next_hint_body: array [port_t] of array [ivc_t] of boolean;
 begin
   -- hints of the next cycle
@@ -347,10 +372,23 @@ begin
     live[p] := req[p].valid & !dropped[p];
     won[p] := false;
   endfor;
+  -- older streams from the ports outside the model
+  for oo: out_t do
+    older[oo] := ((os >> oo) & 1) = 1;
+  endfor;
+  -- a steady stream may end, so that the liveness property can hold
+  if OLDER_STEADY != 0 then
+    if steady = unstarted & (os & OLDER_STEADY) != 0 then
+      steady := running;
+    elsif steady = running & (os & OLDER_STEADY) = 0 then
+      steady := ended;
+    endif;
+  endif;
+
   for oo: out_t do
     win[oo] := NP;
     for p: port_t do
-      if live[p] & req[p].out = oo then
+      if live[p] & req[p].out = oo & !older[oo] then
         if grantable(p, req[p]) then
           if win[oo] = NP then
             win[oo] := p;
@@ -363,13 +401,14 @@ begin
     if win[oo] < NP then
       won[win[oo]] := true;
     endif;
+    next_hint_idle[oo] := win[oo] = NP & !older[oo];
   endfor;
 
   for oo: out_t do
     waiting := exists p: port_t do
                  !won[p] & exists i: ivc_t do front_grantable(p, i, oo) endexists
                endexists;
-    if win[oo] = NP & waiting then
+    if win[oo] = NP & !older[oo] & waiting then
       if idle[oo] = WAIT then
         error "output idle while a front flit for it is grantable";
       endif;
@@ -485,8 +524,10 @@ begin
         xo[p].head := qq.e[0].head;
         xo[p].tail := qq.e[0].tail;
         xo[p].ovc := old_gnt[p].ovc;
-        for k := 0 to QMAX-2 do
-          qq.e[k] := qq.e[k+1];
+        for k := 0 to QMAX-1 do
+          if k < QMAX-1 then
+            qq.e[k] := qq.e[k+1];
+          endif;
         endfor;
         undefine qq.e[QMAX-1];
         qq.n := qq.n - 1;
@@ -508,20 +549,56 @@ begin
       undefine sent[p].offset;
     endif;
 
+    for oo: out_t do
+      pass_live[oo] := pass_q[p][oo] & !hint_idle[oo];
+      skip[oo] := pass_live[oo] | (loss & PASS_OVER & oo = pass_out);
+    endfor;
     best := NI;
+    fallback := NI;
     for i: ivc_t do
       if spec[p][i] < q[p][i].n then
         f := q[p][i].e[spec[p][i]];
-        if !(loss & PASS_OVER & f.out = pass_out)
-           & (!HINTS | (f.head ? hint_head[f.out] : hint_body[p][i])) then
-          if best = NI then
-            best := i;
-          elsif f.age > q[p][best].e[spec[p][best]].age then
-            best := i;
+        if !HINTS | (f.head ? hint_head[f.out] : hint_body[p][i]) then
+          if !skip[f.out] then
+            if best = NI then
+              best := i;
+            elsif f.age > q[p][best].e[spec[p][best]].age then
+              best := i;
+            endif;
+          endif;
+          if fallback = NI then
+            fallback := i;
+          elsif f.age > q[p][fallback].e[spec[p][fallback]].age then
+            fallback := i;
           endif;
         endif;
       endif;
     endfor;
+    -- passed-over VCs only when nothing else is ready
+    if best = NI & PASS_OVER & PASS_SET then
+      best := fallback;
+    endif;
+
+    -- the hold counter is cleared with the set, because its value does not matter while the set is empty
+    if PASS_OVER & PASS_SET then
+      if loss then
+        for oo: out_t do
+          pass_q[p][oo] := skip[oo];
+        endfor;
+        hold[p] := PASS_HOLD - 1;
+      elsif hold[p] = 0 then
+        for oo: out_t do
+          pass_q[p][oo] := false;
+        endfor;
+      else
+        pass_q[p] := pass_live;
+        hold[p] := hold[p] - 1;
+      endif;
+      if forall oo: out_t do !pass_q[p][oo] endforall then
+        hold[p] := 0;
+      endif;
+    endif;
+
     if best = NI then
       clear_req(req[p]);
     else
@@ -545,6 +622,7 @@ begin
   endfor;
   credit_ok := next_ok;
   hint_head := next_hint_head;
+  hint_idle := next_hint_idle;
   hint_body := next_hint_body;
 
   -- new packet
