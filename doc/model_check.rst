@@ -239,9 +239,10 @@ The model checks:
   opened it.
 * A body request always finds a binding for the same output.
 * The port's loss and the allocator's drop always agree.
-* No output stays idle for more than ``WAIT`` = 4 consecutive cycles while a port that received
-  no grant in that cycle holds a committed front flit for it that the allocator's tables would
-  grant (bounded wait).
+* No output stays idle for more than ``WAIT`` = 4 consecutive cycles while a port holds a
+  committed front flit for it that the allocator's tables would grant, counting every cycle in
+  which that port received no grant, whether or not the same port is ungranted throughout
+  (bounded wait, at the model's own size).
 * From every state all queued flits can leave (liveness). The verifier's own deadlock check is
   off, because a run ends in a state with nothing left to do.
 
@@ -283,9 +284,14 @@ Rules of the allocation pipeline
    cycle to select the request that is arbitrated in the cycle after.
 #. A head that is also a tail takes no ownership and writes no binding. It still moves the
    rotation pointer past the VC it was given.
-#. An output is idle for at most four consecutive cycles while an ungranted port holds a
-   grantable front flit for it. ``alloc_two`` fails with a bound of three, while ``alloc`` holds
-   it. The RTL has no assertion of this bound.
+#. An output is idle for at most four consecutive cycles while one port that is granted nothing
+   in those cycles holds a grantable front flit for it. The model checks the bound for any port
+   ungranted in each cycle, at its own size. ``alloc``, ``alloc_two`` and
+   ``alloc_three_steady`` hold it, ``alloc_two`` fails with a bound of three, and
+   ``alloc_three``, whose older streams come and go in any cycle, breaks it. At full size a port
+   learns each refused output by a loss, two cycles each, so with front flits for more than two
+   refused outputs the bound grows by two cycles for each further one. The RTL has no assertion
+   of this bound.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
