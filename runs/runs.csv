@@ -103,3 +103,15 @@ clean-signoff-3,both,"make signoff SIGNOFF_FLAGS=--record from a clean clone of 
 handoff-4,both,"make handoff and handoff-check on top-eco-9 and port-route-5: every view present and every check passes; flat timing in the hand-off +5.3 ps setup (slow func), +11.1 ps hold (fast func), boundary hold +0.8 ps (fast shift)",5.3,,11.1,,,,,top_grid.rst
 top-signoff-3,rtr_top,"whole top run again in the clone of clean-signoff-3 with the partition's run of clean-signoff-2 copied in: the partition's GDS of the two clones differs in 1,452 bytes of header dates (same layout by KLayout's comparison), so sign-off did not take that run; power and ir again with the partitions at 0 W (VDD 1.17%, VSS 1.45%); stopped after 72 minutes with 20 checks passed",,,,,,,,top_grid.rst
 ci-trial-3,both,"CI (.ci/run, empty HOME) from a clean clone of commit 7e80590, alone: 25 passed, 0 failed in 61 minutes; its checks on top-eco-9: insertion 645.3 ps max, 572.6 ps mean; port-register skew 88.3 ps SS, 22.6 ps FF; flat +5.3 ps setup, +11.1 ps hold; scan shift 58397 flops in 18 chains",5.3,,11.1,,,,,top_grid.rst
+port-route-6,rtr_port,"hold queue and pass-over set, outline sized from the synthesized area: 115.776 um wide, 67.0%; the top's floorplan then fails (FLW-0913, 130 pins between 123.12 and 126.08 um on M5)",-14.5,-747.8,11.3,,,6617.9,44767,port_mends.rst
+port-route-7,rtr_port,"as port-route-6 with the outline frozen at 103.68 x 111.24 um: 75.3%, routing clean; flow setup -11.4 ps on request outputs",-11.4,-826.7,11.2,,0,6650.5,45539,port_mends.rst
+port-slack-1,rtr_port,"sign-off's timing group on port-route-7: slack, electrical, corners pass",,,,,,,,port_mends.rst
+top-route-31,rtr_top,"the top on port-route-7; before its ECO setup -52.5 ps (slow), hold -52.6 ps (fast shift); stopped for the idle hint",-52.5,-7030.4,-52.6,,,,,port_mends.rst
+port-route-8,rtr_port,"idle hint pins (hint_idle): 74.3%, routing clean",-32.1,-2759.6,11.2,,0,6547.8,43908,port_mends.rst
+port-slack-2,rtr_port,"sign-off's slack on port-route-8: one end 3.2 ps short (req_age[0], func SS)",-3.2,,,,,,,port_mends.rst
+port-eco-1,rtr_port,"ECO of port-route-8 with three request outputs within 5 ps; sign-off's slack passes (port-slack-3)",,,,,,,,port_mends.rst
+top-route-32,rtr_top,"the top on port-eco-1; before its ECO setup -65.4 ps (slow), hold -25.2 ps (fast shift); stopped for the fallback selection",-65.4,-2614.0,-25.2,,,,,port_mends.rst
+port-route-9,rtr_port,"fallback selection of passed-over VCs: 75.2%, routing clean; with port-eco-1's list three ends up to 1.3 ps short in sign-off's slack (port-slack-4)",-1.3,,,,0,6646.1,45124,port_mends.rst
+port-eco-2,rtr_port,"ECO of port-route-9 with 20 ends within 5 ps of port-slack-4 and port-slack-2; sign-off's slack passes at every corner (port-slack-5)",,,,,0,6646.3,45124,port_mends.rst
+top-route-33,rtr_top,"the top on port-eco-2; before its ECO setup -126.8 ps (slow), hold -29.9 ps (fast shift); ECO with no listed path (top-eco-10): flow setup -37.1 ps",-126.8,-16871.5,-29.9,,,,,port_mends.rst
+top-slack-19,rtr_top,"sign-off's slack on top-eco-10: 36 of 10134 ends in func SS miss by 175 ps in all, worst -39.3 ps (hint_idle register to u_port_xp); 72 ends listed for the next ECO",-39.3,-175.0,,,,,,port_mends.rst

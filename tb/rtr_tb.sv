@@ -3139,10 +3139,9 @@ module rtr_tb;
     fall_at = -1;
     rise_at = -1;
     credit_at = -1;
-    // sampled just after the edge, where every simulator shows the same values
+    // sampled mid-cycle, where every simulator shows the same values
     for (int n = 0; n < 80; n++) begin
-      @(posedge clk);
-      #1ps;
+      @(negedge clk);
       if (t_in < 0 && rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1 && rx_vc[p] == 3'd1)
         t_in = int'(cycle);
       if (t_in < 0)
