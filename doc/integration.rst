@@ -9,11 +9,13 @@ that places it, connects it, supplies it and brings it up. The ports, the protoc
 registers are specified in the interface document, and the floorplan and clocking are derived in
 the specification.
 
-Figures measured on a layout name the run that made them. They are read on the layouts that are
-handed over: the top of ``top-eco-9`` (the ECO of ``top-route-27``, with the AXI divider out of
-its scan chain and the supply grid drawn again with its reinforcement) and the partition of
-``port-route-5``. The timing figures named ``checks-8`` were read on ``top-eco-8``, whose signal
-wiring ``top-eco-9`` keeps; only the supply grid differs.
+Figures measured on a layout name the run that made them. The layouts that are handed over are
+the top of ``top-eco-14`` (the ECO of ``top-route-34``, with the AXI divider out of its scan chain
+and the supply grid drawn again with its reinforcement) and the partition of ``port-eco-2`` (the
+ECO of ``port-route-9``). Figures named ``checks-8``, ``handoff-4``, ``ci-trial-3``,
+``clean-signoff-3`` and ``grid-try-2`` were read on the layouts before the mends at the ports
+(``top-eco-9`` and ``port-route-5``), whose partition had no hold queue, and are kept until these
+layouts have their own readings.
 
 Outline and placement
 =====================
@@ -469,7 +471,8 @@ supply pins; on the floorplan's grid, whose nearest M7 columns stood 11 um from 
 worst points were those pins (``u_port_nic0`` on VDD, ``u_port_xp`` on VSS). The grid that is
 handed over is the reinforced one that the ECO stage draws (section Supplies and bumps): an M7
 pair over each partition's middle, dense M8 and a second set of M9 straps. Its sign-off figure
-with the partitions' power is not yet recorded; until it is, the top's share of the drop is open.
+with the partitions' power is not yet recorded, and no drop of the top has been read on
+``top-eco-14``; until it is, the top's share of the drop is open.
 
 SRAM timing view
 ================
@@ -556,10 +559,11 @@ misses.
    * - item
      - figure
      - run
-   * - the top's sign-off on the reinforced grid with the partition's run in place
-     - not recorded; the whole run without it failed ``levels`` only, and read the drop with the
-       partitions at 0 W (VDD 1.17%, VSS 1.45%)
-     - ``clean-signoff-3``
+   * - the top's sign-off on its present layout with the partition's run in place
+     - not recorded; sign-off's timing group passes on ``top-eco-14`` (setup +0.1 ps, hold
+       +1.1 ps); the last whole run, before the mends, failed ``levels`` only and read the drop
+       with the partitions at 0 W (VDD 1.17%, VSS 1.45%)
+     - ``top-slack-23``, ``clean-signoff-3``
    * - static IR drop with the partitions' power on the reinforced grid
      - 1.47% on VDD, 1.59% on VSS by the open solver outside sign-off; 10.0% and 8.3% by
        sign-off on the floorplan's grid

@@ -104,12 +104,35 @@ Layouts
      - ECO of top-route-33 with the 72 ends of top-slack-19 within 3 ps
      - routing clean; 24 ends miss by 151 ps in all, worst -40.5 ps (top-slack-20)
 
-The worst remaining ends are the two paths from the idle hint's register copy of the X+ and X-
-row to those partitions, 40.5 and 39.8 ps short. The register's data comes from the allocator's
-winners, late in the cycle, so it stands near the allocator, and its output then crosses to the
-row through four buffers (136 ps). Each partition needs the hint 333 ps before its clock, because
-the hint passes the fallback selection before the arbiter of the VCs. The other misses lie on the
+The worst remaining ends were the two paths from the idle hint's register copy of the X+ and X-
+row to those partitions, 40.5 and 39.8 ps short. The register's data came from the allocator's
+winners, late in the cycle, so it stood near the allocator, and its output then crossed to the row
+through four buffers (136 ps). Each partition needs the hint 333 ps before its clock, because the
+hint passes the fallback selection before the arbiter of the VCs. The other misses lay on the
 allocator's body views (``body_idle_q``, up to 13 ps), which the ECO could not mend by sizing. The
-idle hint can be taken from the allocator's requests instead of its winners, one arbitration
-earlier and equal in function, so that each copy can stand by its row; that needs a new run of the
-top's flow, which was not made.
+idle hint is now taken from the allocator's requests instead of its winners, one arbitration stage
+earlier and equal in function, so that each copy can stand by its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - run
+     - what
+     - result
+   * - top-route-34, top-eco-12
+     - the idle hint from the requests; ECO with the list of top-slack-20
+     - before the ECO setup -41.4 ps; after it 3 setup ends up to 6.1 ps short and 15 AXI read
+       data outputs up to 10.0 ps short of hold in fast shift mode (top-slack-21)
+   * - top-eco-13
+     - ECO with the 47 ends of top-slack-21; a hold buffer for an output port now goes ahead of
+       the port's own buffer, where the stage had stopped (RSZ-3003)
+     - 2 setup ends up to 1.6 ps short; electrical passes (top-slack-22)
+   * - top-eco-14
+     - ECO with the 164 ends of top-slack-22 and top-slack-21
+     - sign-off's timing group passes: setup +0.1 ps at SS in func mode, hold +1.1 ps at FF in
+       shift mode (top-slack-23)
+
+Not run on these layouts: a whole sign-off run of the top, the project's own checks with flat
+timing across both levels, the hand-off's checks and the records of the mission's risks. The top's
+drop with the partitions' power, its DRC and LVS are therefore not judged on ``top-eco-14``.

@@ -115,3 +115,7 @@ port-route-9,rtr_port,"fallback selection of passed-over VCs: 75.2%, routing cle
 port-eco-2,rtr_port,"ECO of port-route-9 with 20 ends within 5 ps of port-slack-4 and port-slack-2; sign-off's slack passes at every corner (port-slack-5)",,,,,0,6646.3,45124,port_mends.rst
 top-route-33,rtr_top,"the top on port-eco-2; before its ECO setup -126.8 ps (slow), hold -29.9 ps (fast shift); ECO with no listed path (top-eco-10): flow setup -37.1 ps",-126.8,-16871.5,-29.9,,,,,port_mends.rst
 top-slack-19,rtr_top,"sign-off's slack on top-eco-10: 36 of 10134 ends in func SS miss by 175 ps in all, worst -39.3 ps (hint_idle register to u_port_xp); 72 ends listed for the next ECO",-39.3,-175.0,,,,,,port_mends.rst
+top-route-34,rtr_top,"the top with the idle hint taken from the allocator's requests, on port-eco-2; before its ECO setup -41.4 ps (slow), hold -51.6 ps in the ECO's own view of fast shift",-41.4,-2812.9,,,,,,port_mends.rst
+top-eco-12,rtr_top,"ECO of top-route-34 with the list of top-slack-20; sign-off's slack: 3 setup ends miss by 12.6 ps in all (worst -6.1 ps), 15 output hold ends in fast shift by 103 ps (worst -10.0 ps, axi_rdata) (top-slack-21)",-6.1,-12.6,-10.0,,0,,,port_mends.rst
+top-eco-13,rtr_top,"ECO of top-route-34 with the list of top-slack-21 (15 setup, 25 hold, 7 transition pins), hold buffers ahead of the port buffers; sign-off's timing group: 2 setup ends miss by 2.6 ps, electrical passes (top-slack-22)",-1.6,-2.6,,,0,,,port_mends.rst
+top-eco-14,rtr_top,"ECO of top-route-34 with the lists of top-slack-22 and top-slack-21 (164 ends); 783 hold buffers; sign-off's timing group passes: setup +0.1 ps (func SS), hold +1.1 ps (shift FF) (top-slack-23)",0.1,0.0,1.1,,0,,60299,port_mends.rst
