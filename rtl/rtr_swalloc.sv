@@ -278,9 +278,16 @@ module rtr_swalloc
     end
   end
 
-  // one winner per output
+  // an output with no candidate gets no grant; taken ahead of the age compare for timing
   logic [NUM_PORTS-1:0] idle;
 
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      idle[o] = ~|candidate[o*NUM_PORTS +: NUM_PORTS];
+    end
+  end
+
+  // one winner per output
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -293,7 +300,6 @@ module rtr_swalloc
         end
         winner[o*NUM_PORTS+p] = win;
       end
-      idle[o] = ~|winner[o*NUM_PORTS +: NUM_PORTS];
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       granted[p] = 1'b0;
