@@ -549,8 +549,14 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
       continue
     }
     if {[get_property $object is_port]} {
-      set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [get_nets -of_objects $object] \
+      # the port's own buffer stays as it is, so the delay goes ahead of it
+      set driver [get_pins -of_objects [get_nets -of_objects $object] -filter "direction == output"]
+      set port_buffer [get_cells -of_objects $driver]
+      set inputs [get_pins -of_objects $port_buffer -filter "direction == input"]
+      unset_dont_touch $port_buffer
+      set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $inputs \
         -buffer_name eco_hold -net_name eco_hold]
+      set_dont_touch $port_buffer
     } else {
       set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $object] \
         -buffer_name eco_hold -net_name eco_hold]
