@@ -156,7 +156,7 @@ this grid on the routed layout. The drop figures below assume these sites and pa
 so the chip's bump plan must keep them, and it must keep VDDA on its own two bumps, separate from
 VDD. The limit of 2% on VDDA allows about 1.3 ohm from the bumps to the PLL's pins.
 
-A partition takes 67.2 mW, its six SRAMs taken at 1.5 mW each (``port-route-5``). The PLL is taken
+A partition takes 68.7 mW, its six SRAMs taken at 1.5 mW each (``port-signoff-8``). The PLL is taken
 as 6 mW. The power of the whole routed top has not been recorded.
 
 Keep-outs and layers

@@ -136,3 +136,17 @@ earlier and equal in function, so that each copy can stand by its row.
 Not run on these layouts: a whole sign-off run of the top, the project's own checks with flat
 timing across both levels, the hand-off's checks and the records of the mission's risks. The top's
 drop with the partitions' power, its DRC and LVS are therefore not judged on ``top-eco-14``.
+
+Sign-off
+--------
+
+The partition's whole run ``port-signoff-8`` (commit ``d43d411``, 96 minutes at ``-j 4``) passes 28
+checks: SIGNOFF PASS, setup +2.8 ps, hold +7.3 ps, drop 0.59% at 68.7 mW, bench, coverage, mutants
+and both gate-level simulations among them. Three earlier whole runs on the mended RTL failed
+before it: the sign-off simulator rejected a decrement inside the age run's loop condition, two
+compiles were killed for memory while the top's ECO ran beside them, and the mutants' simulator,
+which reads the RTL through Yosys, saw the ready-fall cases' samples a cycle apart until they were
+taken mid-cycle. Three mutants survive within the bars: two in the sweep of the head records and
+one in the bound of the committed slot's read.
+
+No whole run of the top was made on ``top-eco-14``.

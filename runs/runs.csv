@@ -119,3 +119,5 @@ top-route-34,rtr_top,"the top with the idle hint taken from the allocator's requ
 top-eco-12,rtr_top,"ECO of top-route-34 with the list of top-slack-20; sign-off's slack: 3 setup ends miss by 12.6 ps in all (worst -6.1 ps), 15 output hold ends in fast shift by 103 ps (worst -10.0 ps, axi_rdata) (top-slack-21)",-6.1,-12.6,-10.0,,0,,,port_mends.rst
 top-eco-13,rtr_top,"ECO of top-route-34 with the list of top-slack-21 (15 setup, 25 hold, 7 transition pins), hold buffers ahead of the port buffers; sign-off's timing group: 2 setup ends miss by 2.6 ps, electrical passes (top-slack-22)",-1.6,-2.6,,,0,,,port_mends.rst
 top-eco-14,rtr_top,"ECO of top-route-34 with the lists of top-slack-22 and top-slack-21 (164 ends); 783 hold buffers; sign-off's timing group passes: setup +0.1 ps (func SS), hold +1.1 ps (shift FF) (top-slack-23)",0.1,0.0,1.1,,0,,60299,port_mends.rst
+port-signoff-8,rtr_port,"whole sign-off of port-eco-2 at -j 4 with --record (96 min): SIGNOFF PASS, 28 checks; setup +2.8 ps, hold +7.3 ps, IR 0.59% at 68.7 mW; three mutant survivors within the bars",2.8,,7.3,,0,6583.7,32097,port_mends.rst
+port-signoff-5-7,rtr_port,"whole sign-off attempts before port-signoff-8 on the mended RTL: the bench's countdown loop not accepted by the sign-off simulator, compiles killed for memory beside the top's ECO, and the ready-fall cases sampling between edges, which the mutants' simulator read a cycle apart; each fixed before the next",,,,,,,,port_mends.rst

@@ -1,23 +1,23 @@
 name,figure,value
 rtr_port,bench_credit_cycles,6
-rtr_port,bench_cycles,10167
+rtr_port,bench_cycles,10161
 rtr_port,bench_enter_crossing_gbps,3197
 rtr_port,bench_latency_cycles,7
 rtr_port,bench_throughput_gbps,3200
 rtr_port,bench_turn_wrap_gbps,3200
-rtr_port,bench_uniform_gbps,1862
-rtr_port,cell_area_um2,5600.03
+rtr_port,bench_uniform_gbps,1996
+rtr_port,cell_area_um2,6583.67
 rtr_port,core_area_um2,11073.8
 rtr_port,die_area_um2,11533.4
 rtr_port,excepted_endpoints,0
 rtr_port,exceptions,0
-rtr_port,hold_slack_ns,0.011044
+rtr_port,hold_slack_ns,0.007259
 rtr_port,period_ns,0.8
-rtr_port,power_mw,67.2203
-rtr_port,setup_slack_ns,0.006264
-rtr_port,synth_cells,26527
-rtr_port,timed_endpoints,48300
-rtr_port,wire_length_um,259938
+rtr_port,power_mw,68.6669
+rtr_port,setup_slack_ns,0.002777
+rtr_port,synth_cells,32097
+rtr_port,timed_endpoints,55708
+rtr_port,wire_length_um,284680
 rtr_top,bench_credit_cycles,6
 rtr_top,bench_cycles,10167
 rtr_top,bench_enter_crossing_gbps,3197
