@@ -463,16 +463,20 @@ They rest on the logic activity of the sustained workload and on the 1.5 mW take
      - 2%
      -
      - 1.23% (8.6 mV at the PLL)
-     - ``clean-signoff-3``
+     - ``clean-signoff-3``, ``top-ir-1``
+   * - VDD and VSS, reinforced grid, each partition at its run's 68.7 mW, ``top-eco-14``
+     - 1% partition, 2% top
+     - 0.59%
+     - 1.54% (10.8 mV at ``u_port_xn``) and 1.59% (11.2 mV at ``u_port_xp``)
+     - ``port-signoff-8``, ``top-ir-1``
 
 The top's figures count each partition with the 67.2 mW of its own run, 538 of the top's 590 mW,
 where that run is present. The drop solver takes each partition's current at the middle of its M6
 supply pins; on the floorplan's grid, whose nearest M7 columns stood 11 um from that middle, the
 worst points were those pins (``u_port_nic0`` on VDD, ``u_port_xp`` on VSS). The grid that is
 handed over is the reinforced one that the ECO stage draws (section Supplies and bumps): an M7
-pair over each partition's middle, dense M8 and a second set of M9 straps. Its sign-off figure
-with the partitions' power is not yet recorded, and no drop of the top has been read on
-``top-eco-14``; until it is, the top's share of the drop is open.
+pair over each partition's middle, dense M8 and a second set of M9 straps. Sign-off's drop check
+on ``top-eco-14``, with each partition at its own run's power, passes it (``top-ir-1``).
 
 SRAM timing view
 ================
@@ -560,14 +564,10 @@ misses.
      - figure
      - run
    * - the top's sign-off on its present layout with the partition's run in place
-     - not recorded; sign-off's timing group passes on ``top-eco-14`` (setup +0.1 ps, hold
-       +1.1 ps); the last whole run, before the mends, failed ``levels`` only and read the drop
-       with the partitions at 0 W (VDD 1.17%, VSS 1.45%)
-     - ``top-slack-23``, ``clean-signoff-3``
-   * - static IR drop with the partitions' power on the reinforced grid
-     - 1.47% on VDD, 1.59% on VSS by the open solver outside sign-off; 10.0% and 8.3% by
-       sign-off on the floorplan's grid
-     - ``grid-try-2``, ``clean-signoff-2``
+     - not recorded; on ``top-eco-14`` sign-off's slack, electrical and corner checks pass
+       (setup +0.1 ps, hold +1.1 ps) and so does its drop with the partitions' power (VDD 1.54%,
+       VSS 1.59%); the last whole run, before the mends, failed ``levels`` only
+     - ``top-slack-23``, ``top-ir-1``, ``clean-signoff-3``
 
 The following are not misses of a check but are still open for the integrator:
 

@@ -135,7 +135,7 @@ earlier and equal in function, so that each copy can stand by its row.
 
 Not run on these layouts: a whole sign-off run of the top, the project's own checks with flat
 timing across both levels, the hand-off's checks and the records of the mission's risks. The top's
-drop with the partitions' power, its DRC and LVS are therefore not judged on ``top-eco-14``.
+DRC, LVS and function checks are therefore not judged on ``top-eco-14``.
 
 Sign-off
 --------
@@ -149,4 +149,7 @@ which reads the RTL through Yosys, saw the ready-fall cases' samples a cycle apa
 taken mid-cycle. Three mutants survive within the bars: two in the sweep of the head records and
 one in the bound of the committed slot's read.
 
-No whole run of the top was made on ``top-eco-14``.
+On ``top-eco-14`` sign-off's power and drop checks, with each partition at the 68.7 mW of its own
+run, read 606 mW in all and a drop of VDD 1.54% (10.8 mV at ``u_port_xn``), VSS 1.59% (11.2 mV at
+``u_port_xp``) and VDDA 1.23%, all within the 2% of the top (``top-ir-1``). No whole run of the top
+was made on ``top-eco-14``.
