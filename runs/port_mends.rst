@@ -133,8 +133,10 @@ earlier and equal in function, so that each copy can stand by its row.
      - sign-off's timing group passes: setup +0.1 ps at SS in func mode, hold +1.1 ps at FF in
        shift mode (top-slack-23)
 
-Not run on these layouts: a whole sign-off run of the top, the project's own checks with flat
-timing across both levels, the hand-off's checks and the records of the mission's risks. The top's
+The project's checks on ``top-eco-14`` and ``port-eco-2`` (``checks-9``) pass but for flat timing,
+which misses setup by 19.6 ps in slow func mode on the crossbar into the X- partition's input
+register (792.8 ps negative in all); hold is +7.6 ps. Not run on these layouts: a whole sign-off
+run of the top, the hand-off's checks and the records of the mission's risks. The top's
 DRC, LVS and function checks are therefore not judged on ``top-eco-14``.
 
 Sign-off

@@ -122,3 +122,4 @@ top-eco-14,rtr_top,"ECO of top-route-34 with the lists of top-slack-22 and top-s
 port-signoff-8,rtr_port,"whole sign-off of port-eco-2 at -j 4 with --record (96 min): SIGNOFF PASS, 28 checks; setup +2.8 ps, hold +7.3 ps, IR 0.59% at 68.7 mW; three mutant survivors within the bars",2.8,,7.3,,0,6583.7,32097,port_mends.rst
 port-signoff-5-7,rtr_port,"whole sign-off attempts before port-signoff-8 on the mended RTL: the bench's countdown loop not accepted by the sign-off simulator, compiles killed for memory beside the top's ECO, and the ready-fall cases sampling between edges, which the mutants' simulator read a cycle apart; each fixed before the next",,,,,,,,port_mends.rst
 top-ir-1,rtr_top,"sign-off's power and drop checks on top-eco-14 with each partition at the 68.67 mW of port-signoff-8: 606 mW; VDD 1.54% (10.8 mV at u_port_xn), VSS 1.59% (11.2 mV at u_port_xp), VDDA 1.23%, all within 2%; the pending drop rows had nothing to fail and go",,,,,,,,port_mends.rst
+checks-9,both,"make -k checks on top-eco-14 and port-eco-2 (15 min): insertion 641.9 ps max, 597.9 ps mean over 67,522 sinks; port-register skew 38.5 ps SS, 56.4 ps FF; flat timing FAILS setup -19.6 ps (slow func, crossbar into u_port_xn's input register, -792.8 ps in all), hold +7.6 ps; scan shift of all chains, X-propagation and feed points pass",-19.6,-792.8,7.6,,,,,port_mends.rst
