@@ -102,7 +102,10 @@ $(top_results)/6_final.odb: $(top_results)/5_route.odb $(TOP_FLOW)/final_pre.tcl
 
 # ECO on the routed layout
 # TOP_ECO_PATHS names sign-off's timing folders or reports, or the flat timing check's reports,
-# all of the layout before the ECO, and the ends under TOP_ECO_MARGIN ps are listed. The ECO
+# all of the layout before the ECO, and the ends under TOP_ECO_MARGIN ps are listed. A flat path
+# that ends inside a partition is listed at the partition's pin where it enters, found in the
+# partition's netlist named in TOP_ECO_BOUNDARY; TOP_ECO_KEEP names an earlier list whose rows
+# are kept. The ECO
 # works on a copy in the flow variant eco, and both of its timing sessions read the routed
 # parasitics from the open extractor, which sign-off runs.
 TOP_ECO_PATHS ?=
@@ -111,6 +114,10 @@ TOP_ECO_PATHS ?=
 # line take its place.
 TOP_ECO_LIST := $(wildcard $(TOP_FLOW)/eco_paths.tsv)
 TOP_ECO_MARGIN ?= 0
+TOP_ECO_BOUNDARY ?=
+TOP_ECO_KEEP ?=
+top_eco_list_options = --margin $(TOP_ECO_MARGIN) $(if $(TOP_ECO_BOUNDARY),--boundary $(TOP_ECO_BOUNDARY)) \
+  $(if $(TOP_ECO_KEEP),--keep $(TOP_ECO_KEEP))
 EXTRACT_EXE ?= openroad
 top_eco := $(TOP_BUILD)/eco
 top_eco_results := $(TOP_BUILD)/results/asap7/rtr_top/eco
@@ -119,7 +126,7 @@ top_extract = $(subst OPENROAD_EXE=$(OPENROAD_EXE),OPENROAD_EXE=$(EXTRACT_EXE),$
 
 $(top_eco)/paths.tsv: FORCE
 	@mkdir -p $(@D)
-	$(if $(strip $(TOP_ECO_PATHS)),python3 scripts/eco_paths.py --margin $(TOP_ECO_MARGIN) --out $@.new $(TOP_ECO_PATHS),cp $(TOP_ECO_LIST) $@.new)
+	$(if $(strip $(TOP_ECO_PATHS)),python3 scripts/eco_paths.py $(top_eco_list_options) --out $@.new $(TOP_ECO_PATHS),cp $(TOP_ECO_LIST) $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(top_eco)/before.spef: $(top_results)/6_final.odb flow/eco_extract.tcl
@@ -170,7 +177,7 @@ $(top_eco)/timing.rpt: $(top_eco_results)/6_final.odb $(top_eco)/after.spef $(to
 .PHONY: eco-list-top
 eco-list-top:
 	test -n "$(strip $(TOP_ECO_PATHS))" || { echo "eco-list-top: name the reports in TOP_ECO_PATHS"; exit 1; }
-	python3 scripts/eco_paths.py --margin $(TOP_ECO_MARGIN) --out $(TOP_FLOW)/eco_paths.tsv $(TOP_ECO_PATHS)
+	python3 scripts/eco_paths.py $(top_eco_list_options) --out $(TOP_FLOW)/eco_paths.tsv $(TOP_ECO_PATHS)
 
 # source of the final layout
 # With a path list the final DEF and GDS come from the ECO's variant. The source is kept in a

@@ -72,7 +72,7 @@ def parse_slew(path, lines):
         row = SLEW_ROW.match(text)
         if not row:
             raise ReportError(f"{path}:{number + 1}: transition line not understood: {text}")
-        paths.append(("slew", row.group(1), float(row.group(4)) * SCALE["ns"], row.group(5)))
+        paths.append(("slew", row.group(1), float(row.group(4)) * SCALE["ns"], row.group(5), ()))
     return mode, corner, paths
 
 
@@ -97,7 +97,7 @@ def parse_table(path, lines):
             slack = float(fields[4]) * SCALE["ns"]
         except ValueError:
             raise ReportError(f"{path}:{number + 1}: slack '{fields[4]}' is no number") from None
-        paths.append((TABLE_SIDES[fields[1]], fields[5], slack, "VIOLATED" if slack < 0 else "MET"))
+        paths.append((TABLE_SIDES[fields[1]], fields[5], slack, "VIOLATED" if slack < 0 else "MET", ()))
     if not ended:
         raise ReportError(f"{path}: the table has no end row, so it may be cut short")
     if not paths:
@@ -129,7 +129,7 @@ def parse(path):
         if line.startswith("Startpoint:"):
             if block is not None:
                 fail(block["start"], "path without a slack line")
-            block = {"start": number, "pin": None, "arrived": False}
+            block = {"start": number, "pin": None, "pins": [], "arrived": False}
             group_kind = None
             used.add(number)
             continue
@@ -147,6 +147,7 @@ def parse(path):
                 pin = PIN_LINE.match(line)
                 if pin:
                     block["pin"] = pin.group(1)
+                    block["pins"].append(pin.group(1))
             slack = SLACK.match(line)
             if slack:
                 used.add(number)
@@ -158,7 +159,8 @@ def parse(path):
                 end = block["end"].split()[0] if block["end"] else ""
                 if block["pin"] != end and not block["pin"].startswith(end + "/"):
                     fail(block["start"], f"arrival pin {block['pin']} is not at endpoint {end}")
-                paths.append((block["kind"], block["pin"], float(slack.group(1)) * scale, slack.group(2)))
+                paths.append((block["kind"], block["pin"], float(slack.group(1)) * scale, slack.group(2),
+                              tuple(block["pins"])))
                 block = None
             continue
         group = END_GROUP.match(line)
@@ -170,7 +172,7 @@ def parse(path):
         if row:
             if group_kind is None:
                 fail(number, "endpoint row outside a max_delay/setup or min_delay/hold table")
-            paths.append((group_kind, row.group(1), float(row.group(5)) * scale, row.group(6)))
+            paths.append((group_kind, row.group(1), float(row.group(5)) * scale, row.group(6), ()))
             used.add(number)
             continue
 
@@ -184,6 +186,80 @@ def parse(path):
     return mode, corner, paths
 
 
+class Netlist:
+    """Ports and instance connections of a hardened block's structural netlist."""
+
+    PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[[^\]]*\]\s*)?([^;]+);")
+    CELL = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
+    PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+
+    def __init__(self, path):
+        self.path = path
+        self.inputs = set()
+        self.cells = {}
+        text = pathlib.Path(path).read_text()
+        statement = ""
+        for line in text.splitlines():
+            port = self.PORT.match(line)
+            if port:
+                if port.group(1) == "input":
+                    self.inputs.update(name.strip() for name in port.group(2).split(","))
+                continue
+            if statement or self.CELL.match(line):
+                statement += " " + line.strip()
+                if statement.rstrip().endswith(";"):
+                    cell = self.CELL.match(statement)
+                    if cell:
+                        name = cell.group(2).strip()
+                        name = name[1:] if name.startswith("\\") else name
+                        self.cells[name] = [(pin, net.strip()) for pin, net in self.PIN.findall(cell.group(3))]
+                    statement = ""
+        if not self.inputs or not self.cells:
+            raise ReportError(f"{path}: no input ports or no cells found, not a structural netlist")
+
+    def entry(self, inst):
+        """The input port of the block that feeds this cell."""
+        if inst not in self.cells:
+            raise ReportError(f"{self.path}: no cell {inst}")
+        ports = {net for _, net in self.cells[inst] if net.split("[")[0].lstrip("\\") in self.inputs}
+        if len(ports) != 1:
+            raise ReportError(f"{self.path}: cell {inst} is fed by {len(ports)} input ports, not one")
+        return ports.pop()
+
+
+def boundary_end(pins, end, netlist):
+    """For a path that ends inside a hardened instance, the pin of that instance where it enters,
+    named at this level; None where the path lies inside the instance alone."""
+    head = end.partition("/")[0]
+    entry = None
+    for index, pin in enumerate(pins):
+        if not pin.startswith(head + "/"):
+            entry = None
+        elif entry is None and index > 0:
+            entry = pin
+    if entry is None:
+        return None
+    inst = entry[len(head) + 1:].rpartition("/")[0]
+    return f"{head}/{netlist.entry(inst)}"
+
+
+def read_list(path):
+    """Rows of an earlier path list: kind, pin, worst slack and views."""
+    rows = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines()):
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[0] not in ("setup", "hold", "slew"):
+            raise ReportError(f"{path}:{number + 1}: path list line not understood: {line}")
+        try:
+            slack = float(fields[2])
+        except ValueError:
+            raise ReportError(f"{path}:{number + 1}: slack '{fields[2]}' is no number") from None
+        rows.append((fields[0], fields[1], slack, fields[3].split(",")))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="*",
@@ -191,31 +267,70 @@ def main():
     parser.add_argument("--margin", type=float, default=0.0, help="list ends with less slack than this, in ps")
     parser.add_argument("--within", metavar="INSTANCE",
                         help="keep only pins inside this hardened instance (a glob), named as inside it")
+    parser.add_argument("--boundary", metavar="NETLIST",
+                        help="netlist of the hardened block: a flat path that ends inside one of its instances "
+                             "is listed at the instance's input pin where it enters")
+    parser.add_argument("--keep", metavar="LIST", help="an earlier path list whose rows are kept")
+    parser.add_argument("--correct", action="store_true",
+                        help="the reports read the layout that the kept list made: an end in both is listed with "
+                             "its kept slack less its shortfall under the margin there, so that the next ECO aims "
+                             "further by what this one fell short")
     parser.add_argument("--out", required=True, help="path list to write")
     options = parser.parse_args()
 
     try:
         if not options.reports:
             raise ReportError("no report given")
+        if options.within and options.boundary:
+            raise ReportError("--within and --boundary name opposite levels; give one")
+        netlist = Netlist(options.boundary) if options.boundary else None
+        if options.correct and not options.keep:
+            raise ReportError("--correct needs the list that made the layout, in --keep")
         ends = {}
+        kept = {}
         skipped = set()
+        ports = set()
+        if options.keep:
+            for kind, pin, slack, views in read_list(options.keep):
+                worst, seen = ends.get((kind, pin), (slack, []))
+                ends[(kind, pin)] = (min(worst, slack), seen + views)
+            if options.correct:
+                kept, ends = ends, {}
         for path in report_files(options.reports):
             mode, corner, paths = parse(path)
+            flat = path.name not in REPORT_NAMES
+            entries = {}
+            if netlist:
+                for kind, pin, slack, verdict, pins in paths:
+                    if pins and "/" in pin.partition("/")[2]:
+                        entries[(kind, pin)] = boundary_end(pins, pin, netlist)
             under = 0
-            for kind, pin, slack, verdict in paths:
+            for kind, pin, slack, verdict, pins in paths:
                 # A violation printed as 0.0000 was rounded up to it.
                 if slack >= options.margin and not (verdict == "VIOLATED" and options.margin >= 0):
                     continue
                 under += 1
                 head, _, rest = pin.partition("/")
+                # The flat check leaves the top's ports to sign-off, whose budgets it does not read.
+                if flat and not rest and not options.within:
+                    ports.add(pin)
+                    continue
                 if options.within:
                     if "/" not in rest or not fnmatch.fnmatchcase(head, options.within):
                         skipped.add(pin)
                         continue
                     pin = rest
                 elif "/" in rest:
-                    skipped.add(pin)
-                    continue
+                    if not netlist:
+                        skipped.add(pin)
+                        continue
+                    if (kind, pin) not in entries:
+                        raise ReportError(f"{path}: {kind} end {pin} lies in a hardened instance and the report "
+                                          f"shows no path to it; report more paths")
+                    if entries[(kind, pin)] is None:
+                        skipped.add(pin)
+                        continue
+                    pin = entries[(kind, pin)]
                 worst, views = ends.get((kind, pin), (slack, []))
                 ends[(kind, pin)] = (min(worst, slack), views + [f"{mode}/{corner}"])
             print(f"eco_paths: {path}: {len(paths)} paths, {under} under {options.margin:g} ps ({mode} {corner})")
@@ -223,12 +338,26 @@ def main():
         print(f"eco_paths: {error}", file=sys.stderr)
         return 2
 
+    if options.correct:
+        for key, (slack, views) in kept.items():
+            if key in ends:
+                new, seen = ends[key]
+                ends[key] = (slack - (options.margin - new), views + seen)
+            else:
+                ends[key] = (slack, views)
+
+    for pin in sorted(ports):
+        print(f"eco_paths: {pin} left out, a port of the top, which the flat check leaves to sign-off")
     for pin in sorted(skipped):
         print(f"eco_paths: {pin} left out, it lies in another level of the hierarchy")
     rows = sorted(ends.items(), key=lambda item: (item[0][0], item[1][0]))
     with open(options.out, "w") as out:
         out.write("# generated by scripts/eco_paths.py from "
-                  + " ".join(os.path.relpath(r) for r in options.reports) + "\n")
+                  + " ".join(os.path.relpath(r) for r in options.reports)
+                  + (f", {'correcting' if options.correct else 'with the rows of'} {os.path.relpath(options.keep)}"
+                     if options.keep else "")
+                  + (f", ends in hardened instances at their entry pins by {os.path.relpath(options.boundary)}"
+                     if options.boundary else "") + "\n")
         out.write(f"# kind, pin, worst slack (ps), views; ends under {options.margin:g} ps\n")
         for (kind, pin), (slack, views) in rows:
             out.write(f"{kind}\t{pin}\t{slack:.2f}\t{','.join(sorted(set(views)))}\n")

@@ -50,3 +50,88 @@ def test_unknown_check_fails(tmp_path):
     result, _ = run(tmp_path, TABLE.replace("\tmin\thold\t", "\tmin\tskew\t"))
     assert result.returncode == 2
     assert "slack row not understood" in result.stderr
+
+
+FLAT = "\n".join([
+    "flat timing, slow func corner and mode, ps",
+    "",
+    "Startpoint: u_p0/u_a.q_reg",
+    "Endpoint: u_p1/u_b.q_reg",
+    "Path Type: max",
+    "",
+    "                0.0  646.8 ^ u_p0/u_a.q_reg/CLK (SDFHx1_ASAP7_75t_L)",
+    "   1    1.2   29.0   68.8  715.6 v u_p0/u_a.q_reg/QN (SDFHx1_ASAP7_75t_L)",
+    "   1   19.2   75.5   39.3  767.0 ^ u_p0/out7/Y (BUFx3_ASAP7_75t_SL)",
+    "   6   28.0  179.7  114.3  881.4 ^ rebuf1/Y (BUFx2_ASAP7_75t_L)",
+    "   1    1.1   17.9   65.7  941.9 ^ u_p1/in5/Y (BUFx2_ASAP7_75t_R)",
+    "                17.9    0.1  942.0 ^ u_p1/u_b.q_reg/D (SDFHx1_ASAP7_75t_R)",
+    "                            942.0   data arrival time",
+    "                             -19.6   slack (VIOLATED)",
+    "",
+    "max_delay/setup group clk_core",
+    "u_p1/u_b.q_reg/D (SDFHx1_ASAP7_75t_R) 1322.41 1342.02  -19.62 (VIOLATED)",
+    "out_port (port) 1322.41 1342.02  -5.00 (VIOLATED)",
+]) + "\n"
+
+NETLIST = "\n".join([
+    "module part (clk, xi, xo);",
+    " input clk;",
+    " input [3:0] xi;",
+    " output xo;",
+    " BUFx2_ASAP7_75t_R in5 (.A(xi[2]),",
+    "    .Y(net5));",
+    "endmodule",
+]) + "\n"
+
+
+def run_flat(tmp_path, report, netlist, *more):
+    (tmp_path / "flat.rpt").write_text(report)
+    (tmp_path / "part.v").write_text(netlist)
+    out = tmp_path / "paths.tsv"
+    result = subprocess.run([sys.executable, str(SCRIPT), "--margin", "3", "--boundary", str(tmp_path / "part.v"),
+                             *more, "--out", str(out), str(tmp_path / "flat.rpt")], capture_output=True, text=True)
+    return result, out
+
+
+def test_flat_end_in_a_partition_is_listed_at_its_entry_pin(tmp_path):
+    (tmp_path / "old.tsv").write_text("# an earlier list\nhold\tu_p1/xi[0]\t1.50\tshift/FF\n")
+    result, out = run_flat(tmp_path, FLAT, NETLIST, "--keep", str(tmp_path / "old.tsv"))
+    assert result.returncode == 0, result.stderr
+    rows = [line.split("\t") for line in out.read_text().splitlines() if not line.startswith("#")]
+    assert rows == [["hold", "u_p1/xi[0]", "1.50", "shift/FF"], ["setup", "u_p1/xi[2]", "-19.62", "func/slow"]]
+    assert "out_port left out" in result.stdout
+
+
+def test_flat_end_without_its_path_fails(tmp_path):
+    report = FLAT.replace("u_p1/u_b.q_reg/D (SDFHx1_ASAP7_75t_R) 1322", "u_p1/u_c.q_reg/D (SDFHx1_ASAP7_75t_R) 1322")
+    result, _ = run_flat(tmp_path, report, NETLIST)
+    assert result.returncode == 2
+    assert "shows no path to it" in result.stderr
+
+
+def test_entry_cell_not_fed_by_a_port_fails(tmp_path):
+    result, _ = run_flat(tmp_path, FLAT, NETLIST.replace(".A(xi[2])", ".A(net4)"))
+    assert result.returncode == 2
+    assert "fed by 0 input ports" in result.stderr
+
+
+def test_kept_list_line_not_understood_fails(tmp_path):
+    (tmp_path / "old.tsv").write_text("hold\tu_p1/xi[0]\tsoon\tshift/FF\n")
+    result, _ = run_flat(tmp_path, FLAT, NETLIST, "--keep", str(tmp_path / "old.tsv"))
+    assert result.returncode == 2
+    assert "is no number" in result.stderr
+
+
+def test_correct_lowers_a_kept_end_by_its_shortfall(tmp_path):
+    (tmp_path / "old.tsv").write_text("setup\tu_p1/xi[2]\t-10.00\tfunc/slow\nhold\tu_p1/xi[0]\t1.50\tshift/FF\n")
+    result, out = run_flat(tmp_path, FLAT, NETLIST, "--keep", str(tmp_path / "old.tsv"), "--correct")
+    assert result.returncode == 0, result.stderr
+    rows = [line.split("\t") for line in out.read_text().splitlines() if not line.startswith("#")]
+    # -10 less the shortfall of -19.62 under the margin of 3
+    assert rows == [["hold", "u_p1/xi[0]", "1.50", "shift/FF"], ["setup", "u_p1/xi[2]", "-32.62", "func/slow"]]
+
+
+def test_correct_without_a_kept_list_fails(tmp_path):
+    result, _ = run_flat(tmp_path, FLAT, NETLIST, "--correct")
+    assert result.returncode == 2
+    assert "needs the list" in result.stderr
