@@ -10,7 +10,7 @@ registers are specified in the interface document, and the floorplan and clockin
 the specification.
 
 Figures measured on a layout name the run that made them. The layouts that are handed over are
-the top of ``top-eco-14`` (the ECO of ``top-route-34``, with the AXI divider out of its scan chain
+the top of ``top-eco-21`` (the ECO of ``top-route-34``, with the AXI divider out of its scan chain
 and the supply grid drawn again with its reinforcement) and the partition of ``port-eco-2`` (the
 ECO of ``port-route-9``). Figures named ``checks-8``, ``handoff-4``, ``ci-trial-3``,
 ``clean-signoff-3`` and ``grid-try-2`` were read on the layouts before the mends at the ports
@@ -564,10 +564,13 @@ misses.
      - figure
      - run
    * - the top's sign-off on its present layout with the partition's run in place
-     - not recorded; on ``top-eco-14`` sign-off's slack, electrical and corner checks pass
-       (setup +0.1 ps, hold +1.1 ps) and so does its drop with the partitions' power (VDD 1.54%,
-       VSS 1.59%); the last whole run, before the mends, failed ``levels`` only
-     - ``top-slack-23``, ``top-ir-1``, ``clean-signoff-3``
+     - SIGNOFF OPEN on ``top-eco-21``: 28 checks pass (setup +3.9 ps, hold +1.6 ps), and
+       ``levels`` is open because the partition's GDS was merged again after its run
+     - ``top-signoff-4``
+   * - flat timing across both levels
+     - setup -10.2 ps on four crossbar ends into the X+ and X- partitions, 13.8 ps in all; hold
+       +7.6 ps
+     - ``checks-10``
 
 The following are not misses of a check but are still open for the integrator:
 

@@ -123,3 +123,12 @@ port-signoff-8,rtr_port,"whole sign-off of port-eco-2 at -j 4 with --record (96 
 port-signoff-5-7,rtr_port,"whole sign-off attempts before port-signoff-8 on the mended RTL: the bench's countdown loop not accepted by the sign-off simulator, compiles killed for memory beside the top's ECO, and the ready-fall cases sampling between edges, which the mutants' simulator read a cycle apart; each fixed before the next",,,,,,,,port_mends.rst
 top-ir-1,rtr_top,"sign-off's power and drop checks on top-eco-14 with each partition at the 68.67 mW of port-signoff-8: 606 mW; VDD 1.54% (10.8 mV at u_port_xn), VSS 1.59% (11.2 mV at u_port_xp), VDDA 1.23%, all within 2%; the pending drop rows had nothing to fail and go",,,,,,,,port_mends.rst
 checks-9,both,"make -k checks on top-eco-14 and port-eco-2 (15 min): insertion 641.9 ps max, 597.9 ps mean over 67,522 sinks; port-register skew 38.5 ps SS, 56.4 ps FF; flat timing FAILS setup -19.6 ps (slow func, crossbar into u_port_xn's input register, -792.8 ps in all), hold +7.6 ps; scan shift of all chains, X-propagation and feed points pass",-19.6,-792.8,7.6,,,,,port_mends.rst
+top-eco-15,rtr_top,"ECO of top-route-34 with the list of top-eco-14 and the flat ends of checks-9's layout (228 setup, 131 hold, 7 transition); 451 sizes, 786 hold buffers, routing clean; flat timing setup -15.5 ps, 215.7 ps negative in all; sign-off's slack: setup -1.0 ps at 2 ends (top-slack-24, stopped after its slack group)",-1.0,,,,0,,60302,top_flat_eco.rst
+top-eco-16,rtr_top,"ECO with the flat ends of top-eco-15 and the ends of top-slack-24 added (253 setup, 147 hold); flat setup -13.3 ps, 208.9 ps in all; sign-off's slack passes (top-slack-25, stopped after its slack group)",,,,,0,,60304,top_flat_eco.rst
+top-eco-17,rtr_top,"ECO with the flat ends of top-route-34 itself added, so that aim and reading refer to one layout (476 setup, 538 hold); flat setup -10.1 ps, 131.3 ps in all; sign-off's slack: setup -0.5 ps, hold -0.9 ps at 21 NIC0 inputs in shift FF (top-slack-26)",-0.5,,-0.9,,0,,60319,top_flat_eco.rst
+top-eco-18,rtr_top,"ECO with the list of top-eco-17 corrected by the shortfalls of its flat timing and top-slack-26 (497 setup, 593 hold); 582 sizes, 1,006 hold buffers; flat setup -11.3 ps, 65.6 ps in all; sign-off's slack passes: setup +3.2 ps, hold +2.0 ps (top-slack-27)",3.2,,2.0,,0,,60522,top_flat_eco.rst
+top-eco-19,rtr_top,"ECO with the list corrected by top-eco-18's flat timing and top-slack-27 (502 setup, 593 hold); flat setup -7.6 ps, 20.4 ps in all; sign-off's slack: setup +1.0 ps, hold -1.3 ps at u_regs.count_uncorr[0] (top-slack-28)",1.0,,-1.3,,0,,60526,top_flat_eco.rst
+top-eco-20,rtr_top,"ECO with the list corrected by top-eco-19's flat timing and top-slack-28 (510 setup, 599 hold); flat setup -5.1 ps, 18.6 ps in all; sign-off's slack: setup +0.3 ps, hold -4.0 ps at u_regs.count_uncorr[0] (top-slack-29)",0.3,,-4.0,,0,,60532,top_flat_eco.rst
+top-eco-21,rtr_top,"ECO with the list corrected by top-eco-20's flat timing and top-slack-29 (512 setup, 613 hold); 629 sizes, 1,060 hold buffers, SLVT 25.92%, routing clean; flat setup -10.2 ps at u_port_xp's crossbar input, 13.8 ps negative in all over 4 ends; sign-off's slack passes: setup +3.9 ps, hold +1.6 ps (top-slack-30)",3.9,,1.6,,0,,60576,top_flat_eco.rst
+top-signoff-4,rtr_top,"whole sign-off of top-eco-21 at -j 4 with --record, alone (133 min): SIGNOFF OPEN, 28 checks pass (DRC, LVS, slack, ir, bench, coverage, mutants, gatesim among them); levels open, because the top's make of top-eco-15 had merged the partition's GDS again with new header dates after port-signoff-8",3.9,,1.6,,0,6733.4,30931,top_flat_eco.rst
+checks-10,both,"make -k checks on top-eco-21 and port-eco-2 (2 min): insertion 646.9 ps max, 601.1 ps mean over 67,522 sinks; port-register skew 37.1 ps SS, 58.9 ps FF; flat timing FAILS setup -10.2 ps (slow func, four crossbar ends into u_port_xp and u_port_xn, 13.8 ps in all), hold +7.6 ps; scan shift of every chain, X-propagation and feed points pass",-10.2,-13.8,7.6,,,,,top_flat_eco.rst
