@@ -252,7 +252,7 @@ $(PORT_BUILD)/final.png: $(PORT_BUILD)/final.def $(PORT_FLOW)/picture.tcl
 
 # floorplan and scan targets
 check-floorplan-port: $(PORT_BUILD)/placed.def
-	python3 scripts/check_floorplan.py port $(PORT_BUILD)/placed.def
+	python3 scripts/check_floorplan.py port $(PORT_BUILD)/placed.def PORT_OUTLINE=$(abspath $(port_outline_file))
 
 # A small layout with planted faults must fail, on each of them: an empty core, an SRAM
 # turned the wrong way, a link pin on the spine edge, a plain flop and a broken chain.
