@@ -116,8 +116,14 @@ TOP_ECO_LIST := $(wildcard $(TOP_FLOW)/eco_paths.tsv)
 TOP_ECO_MARGIN ?= 0
 TOP_ECO_BOUNDARY ?=
 TOP_ECO_KEEP ?=
+# TOP_ECO_CORRECT=1 lowers each kept end by its shortfall in the reports (--correct).
+# TOP_ECO_PATH_SLEW lists, on each setup path with negative slack, the load of every top cell whose
+# output transition exceeds it (ps), found in the top's netlist TOP_ECO_NETLIST.
+TOP_ECO_PATH_SLEW ?=
+TOP_ECO_NETLIST ?=
 top_eco_list_options = --margin $(TOP_ECO_MARGIN) $(if $(TOP_ECO_BOUNDARY),--boundary $(TOP_ECO_BOUNDARY)) \
-  $(if $(TOP_ECO_KEEP),--keep $(TOP_ECO_KEEP))
+  $(if $(TOP_ECO_KEEP),--keep $(TOP_ECO_KEEP)) $(if $(TOP_ECO_CORRECT),--correct) \
+  $(if $(TOP_ECO_PATH_SLEW),--path-slew $(TOP_ECO_PATH_SLEW) --netlist $(TOP_ECO_NETLIST))
 EXTRACT_EXE ?= openroad
 top_eco := $(TOP_BUILD)/eco
 top_eco_results := $(TOP_BUILD)/results/asap7/rtr_top/eco

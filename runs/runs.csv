@@ -132,3 +132,9 @@ top-eco-20,rtr_top,"ECO with the list corrected by top-eco-19's flat timing and 
 top-eco-21,rtr_top,"ECO with the list corrected by top-eco-20's flat timing and top-slack-29 (512 setup, 613 hold); 629 sizes, 1,060 hold buffers, SLVT 25.92%, routing clean; flat setup -10.2 ps at u_port_xp's crossbar input, 13.8 ps negative in all over 4 ends; sign-off's slack passes: setup +3.9 ps, hold +1.6 ps (top-slack-30)",3.9,,1.6,,0,,60576,top_flat_eco.rst
 top-signoff-4,rtr_top,"whole sign-off of top-eco-21 at -j 4 with --record, alone (133 min): SIGNOFF OPEN, 28 checks pass (DRC, LVS, slack, ir, bench, coverage, mutants, gatesim among them); levels open, because the top's make of top-eco-15 had merged the partition's GDS again with new header dates after port-signoff-8",3.9,,1.6,,0,6733.4,30931,top_flat_eco.rst
 checks-10,both,"make -k checks on top-eco-21 and port-eco-2 (2 min): insertion 646.9 ps max, 601.1 ps mean over 67,522 sinks; port-register skew 37.1 ps SS, 58.9 ps FF; flat timing FAILS setup -10.2 ps (slow func, four crossbar ends into u_port_xp and u_port_xn, 13.8 ps in all), hold +7.6 ps; scan shift of every chain, X-propagation and feed points pass",-10.2,-13.8,7.6,,,,,top_flat_eco.rst
+port-signoff-9,rtr_port,"whole sign-off of port-eco-2 at -j 4 with --record (74 min, beside the top's ECO runs), on the partition's GDS as merged in the tree of top-eco-24: SIGNOFF PASS, 28 checks; setup +2.8 ps, hold +7.3 ps, 68.7 mW, the figures of port-signoff-8",2.8,,7.3,,0,6583.7,32097,top_flat_eco.rst
+top-eco-22,rtr_top,"ECO with the list corrected by top-eco-21's flat timing (2,000 paths) and top-slack-30, and transition rows for the loads of every top cell over 70 ps on the setup paths under the margin (40 pins): buffers beside 19 drivers that no size brought under the aim; flat setup -24.3 ps",,,,,0,,,top_flat_eco.rst
+top-eco-23,rtr_top,"as top-eco-22 with transition rows only on the failing paths (11 pins); 632 sizes, 14 transition changes, 1,085 hold buffers; flat setup -2.0 ps over 4 ends; sign-off's slack: setup +0.7 ps, hold -0.2 ps at u_regs.count_corr[0] (top-slack-31)",0.7,,-0.2,,0,,60603,top_flat_eco.rst
+top-eco-24,rtr_top,"ECO with the list corrected by top-eco-23's flat timing and top-slack-31, transition rows on its failing paths (513 setup, 654 hold, 27 pins); 636 sizes, 22 transition changes, 1,134 hold buffers, SLVT 26.01%, routing clean; flat setup -1.7 ps at u_port_xn/xi_flit[79]; sign-off's slack passes: setup +2.4 ps, hold +3.5 ps (top-slack-32)",2.4,,3.5,,0,,60652,top_flat_eco.rst
+top-eco-25,rtr_top,"ECO with the list corrected by top-eco-24's flat timing and top-slack-32, a partition's pin listed for transition too (516, 654, 28 pins); flat setup -2.5 ps, 4.8 ps negative over 4 ends; sign-off's slack passes: setup +2.0 ps, hold +2.3 ps (top-slack-33); not taken, top-eco-24 made again from its list",2.0,,2.3,,0,,60652,top_flat_eco.rst
+checks-11,both,"make -k checks on top-eco-24 and port-eco-2 (2 min): insertion 647.3 ps max, 602.8 ps mean over 67,522 sinks; port-register skew 34.2 ps SS, 59.8 ps FF; flat timing FAILS setup -1.7 ps (slow func, u_port_xn/xi_flit[79], the only end), hold +7.6 ps; scan shift of every chain, X-propagation, Vt mix and feed points pass",-1.7,-1.7,7.6,,,,,top_flat_eco.rst

@@ -76,20 +76,56 @@ to a BUFx12f; the correction takes it up at the next run.
      - -10.2 ps, -13.8 ps over 4 ends
      - passes, +3.9 / +1.6 ps (top-slack-30)
 
+   * - top-eco-22
+     - corrected by top-eco-21 and top-slack-30, and transition rows for the loads of every top
+       cell over 70 ps on the setup paths under the margin (40 pins); 55 transition changes
+     - -24.3 ps
+     - not run
+   * - top-eco-23
+     - as top-eco-22 with transition rows only on the failing paths (11 pins); 632 sizes,
+       14 transition changes, 1,085 hold buffers
+     - -2.0 ps, 4 ends
+     - setup +0.7 ps; hold -0.2 ps at ``u_regs.count_corr[0]`` (top-slack-31)
+   * - top-eco-24
+     - corrected by top-eco-23 and top-slack-31, with its failing paths' transition rows (513, 654,
+       27 pins); 636 sizes, 22 transition changes, 1,134 hold buffers, SLVT 26.01%
+     - -1.7 ps, 1 end
+     - passes, +2.4 / +3.5 ps (top-slack-32)
+   * - top-eco-25
+     - corrected by top-eco-24 and top-slack-32, a partition's pin listed for transition too
+       (516, 654, 28 pins)
+     - -2.5 ps, -4.8 ps over 4 ends
+     - passes, +2.0 / +2.3 ps (top-slack-33)
+
 Hold on ``u_regs.count_uncorr[0]``, an AXI-to-core path within the spine, went the other way:
 the ECO estimated +11.5 ps with its hold buffer in each run, and the routed layout read +2.1,
 -1.3 and -4.0 ps as the sizes around it grew. With the correction the ECO of ``top-eco-21`` put a
 second buffer there and sign-off reads it passing.
 
-``top-eco-21`` is the layout handed over: sign-off's timing passes with more margin than on
-``top-eco-14``, and flat timing misses setup on four ends, by 10.2, 2.2, 0.9 and 0.6 ps (13.8 ps
-in all, against 792.8 ps). The worst, ``u_port_xp/xi_flit[121]``, is on the crossbar from NIC0 to X+. The ECO sized three
-buffers on what its own timing read as that end's worst path, and estimated +37.1 ps; routed, its
-own timing read +3.7 ps, and the flat path runs through two other buffers of the fan-out tree
-(``rebuffer14248`` and ``rebuffer14247``, BUFx2 at 126 to 133 ps transition) that it left as
-they were. The flat miss stays listed; its list is ``flow/rtr_top/eco_paths.tsv``, and the list of
-``top-eco-14`` stays beside it as ``eco_paths_top_eco_14.tsv`` (it runs as ``eco_paths.tsv`` at
-commit ``0efe6a3``).
+On ``top-eco-21`` flat timing missed setup on four ends, by 10.2, 2.2, 0.9 and 0.6 ps. The worst,
+``u_port_xp/xi_flit[121]``, is on the crossbar from NIC0 to X+. The ECO had sized three buffers
+on what its own timing read as that end's worst path, and estimated +37.1 ps; routed, its own
+timing read +3.7 ps, and the flat path runs through two other buffers of the fan-out tree
+(``rebuffer14248`` and ``rebuffer14247``, BUFx2 at 126 to 133 ps transition) that it left as they
+were. Every flat miss since has the same shape: a chain of BUFx2 or BUFx3 repeaters that the
+flow's repair left on a crossbar route 300 to 400 um long, each at 100 to 250 ps transition.
+
+The path list therefore names those repeaters too. With ``TOP_ECO_PATH_SLEW`` (``--path-slew``),
+the list gives the load of every top cell whose output transition exceeds that many ps on a path
+to be mended a transition row, with that figure as its limit, and the ECO stage sizes its
+driver to bring the transition under it. Taken over every path under the margin
+(``top-eco-22``), it listed drivers of 200 to 250 ps whose aim no size reached; the ECO then put a
+BUFx6f beside each of them, behind a BUFx24, and the flat miss grew to 24.3 ps. Taken over the
+failing paths alone (``top-eco-23`` on), the sizes reached their aims on all but two nets, and the
+flat miss fell to 2.0 ps. The correction of ``top-eco-24`` left one end, and that of
+``top-eco-25`` three others: the miss moves between crossbar ends at a level of 1 to 3 ps from
+one run to the next, so the runs stopped there.
+
+``top-eco-24`` is the layout handed over: sign-off's timing passes (setup +2.4 ps, hold +3.5 ps,
+``top-slack-32``), and flat timing misses setup on one end, ``u_port_xn/xi_flit[79]`` (NIC1 to
+X-), by 1.7 ps, against 10.2 ps on ``top-eco-21``. Its list is ``flow/rtr_top/eco_paths.tsv``;
+the list of ``top-eco-21`` runs at commit ``6071981``, and that of ``top-eco-14`` stays beside
+it as ``eco_paths_top_eco_14.tsv`` (it runs as ``eco_paths.tsv`` at commit ``0efe6a3``).
 
 Sign-off
 --------

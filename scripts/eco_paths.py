@@ -22,6 +22,8 @@ SLEW_HEAD = re.compile(r"^Pin\s+Limit\s+Slew\s+Slack\s*$")
 SLEW_ROW = re.compile(r"^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)\s*$")
 FLAT_TITLE = re.compile(r"^flat timing, (\w+) (\w+) corner and mode, (ps|ns)$")
 PIN_LINE = re.compile(r"^[\s\d.\-]*[\^v]\s+(\S+)\s+\(([^)]*)\)\s*$")
+# fanout, load, transition, delay and time ahead of an output pin on a path
+DRIVER_LINE = re.compile(r"^\s*\d+\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\(([^)]*)\)\s*$")
 ARRIVAL = re.compile(r"^\s*-?[\d.]+\s+data arrival time\s*$")
 SLACK = re.compile(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)\s*$")
 END_GROUP = re.compile(r"^(max_delay/setup|min_delay/hold) group (.+)$")
@@ -72,7 +74,7 @@ def parse_slew(path, lines):
         row = SLEW_ROW.match(text)
         if not row:
             raise ReportError(f"{path}:{number + 1}: transition line not understood: {text}")
-        paths.append(("slew", row.group(1), float(row.group(4)) * SCALE["ns"], row.group(5), ()))
+        paths.append(("slew", row.group(1), float(row.group(4)) * SCALE["ns"], row.group(5), (), ()))
     return mode, corner, paths
 
 
@@ -97,7 +99,7 @@ def parse_table(path, lines):
             slack = float(fields[4]) * SCALE["ns"]
         except ValueError:
             raise ReportError(f"{path}:{number + 1}: slack '{fields[4]}' is no number") from None
-        paths.append((TABLE_SIDES[fields[1]], fields[5], slack, "VIOLATED" if slack < 0 else "MET", ()))
+        paths.append((TABLE_SIDES[fields[1]], fields[5], slack, "VIOLATED" if slack < 0 else "MET", (), ()))
     if not ended:
         raise ReportError(f"{path}: the table has no end row, so it may be cut short")
     if not paths:
@@ -129,7 +131,9 @@ def parse(path):
         if line.startswith("Startpoint:"):
             if block is not None:
                 fail(block["start"], "path without a slack line")
-            block = {"start": number, "pin": None, "pins": [], "arrived": False}
+            start = line.split(None, 2)[1] if len(line.split()) > 1 else ""
+            block = {"start": number, "pin": None, "pins": [], "arrived": False, "from": start, "data": False,
+                     "drivers": []}
             group_kind = None
             used.add(number)
             continue
@@ -148,6 +152,14 @@ def parse(path):
                 if pin:
                     block["pin"] = pin.group(1)
                     block["pins"].append(pin.group(1))
+                    # The data path starts at the startpoint's own pin; the clock tree ahead of it
+                    # is not listed for transition.
+                    name = pin.group(1)
+                    if name == block["from"] or name.startswith(block["from"] + "/"):
+                        block["data"] = True
+                    driver = DRIVER_LINE.match(line)
+                    if driver and block["data"]:
+                        block["drivers"].append((driver.group(5), driver.group(6), float(driver.group(2)) * scale))
             slack = SLACK.match(line)
             if slack:
                 used.add(number)
@@ -160,7 +172,7 @@ def parse(path):
                 if block["pin"] != end and not block["pin"].startswith(end + "/"):
                     fail(block["start"], f"arrival pin {block['pin']} is not at endpoint {end}")
                 paths.append((block["kind"], block["pin"], float(slack.group(1)) * scale, slack.group(2),
-                              tuple(block["pins"])))
+                              tuple(block["pins"]), tuple(block["drivers"])))
                 block = None
             continue
         group = END_GROUP.match(line)
@@ -172,7 +184,7 @@ def parse(path):
         if row:
             if group_kind is None:
                 fail(number, "endpoint row outside a max_delay/setup or min_delay/hold table")
-            paths.append((group_kind, row.group(1), float(row.group(5)) * scale, row.group(6), ()))
+            paths.append((group_kind, row.group(1), float(row.group(5)) * scale, row.group(6), (), ()))
             used.add(number)
             continue
 
@@ -197,6 +209,7 @@ class Netlist:
         self.path = path
         self.inputs = set()
         self.cells = {}
+        self.masters = {}
         text = pathlib.Path(path).read_text()
         statement = ""
         for line in text.splitlines():
@@ -213,9 +226,21 @@ class Netlist:
                         name = cell.group(2).strip()
                         name = name[1:] if name.startswith("\\") else name
                         self.cells[name] = [(pin, net.strip()) for pin, net in self.PIN.findall(cell.group(3))]
+                        self.masters[name] = cell.group(1)
                     statement = ""
         if not self.inputs or not self.cells:
             raise ReportError(f"{path}: no input ports or no cells found, not a structural netlist")
+
+    def load(self, driver, follower):
+        """The input pins of cell follower on the net that pin driver (cell/PIN) drives."""
+        inst, _, name = driver.rpartition("/")
+        nets = [net for pin, net in self.cells.get(inst, []) if pin == name]
+        if len(nets) != 1:
+            raise ReportError(f"{self.path}: no pin {driver}")
+        pins = [pin for pin, net in self.cells.get(follower, []) if net == nets[0]]
+        if not pins:
+            raise ReportError(f"{self.path}: cell {follower} has 0 pins on the net of {driver}")
+        return [f"{follower}/{pin}" for pin in pins]
 
     def entry(self, inst):
         """The input port of the block that feeds this cell."""
@@ -275,6 +300,12 @@ def main():
                         help="the reports read the layout that the kept list made: an end in both is listed with "
                              "its kept slack less its shortfall under the margin there, so that the next ECO aims "
                              "further by what this one fell short")
+    parser.add_argument("--path-slew", metavar="PS", type=float,
+                        help="on each setup path with negative slack, list for transition the load of every cell "
+                             "of this level whose output transition exceeds PS ps, with PS as its limit, so that the "
+                             "ECO sizes its driver")
+    parser.add_argument("--netlist", metavar="NETLIST",
+                        help="this level's netlist, which names the load pins for --path-slew")
     parser.add_argument("--out", required=True, help="path list to write")
     options = parser.parse_args()
 
@@ -284,6 +315,13 @@ def main():
         if options.within and options.boundary:
             raise ReportError("--within and --boundary name opposite levels; give one")
         netlist = Netlist(options.boundary) if options.boundary else None
+        if (options.path_slew is None) != (options.netlist is None):
+            raise ReportError("--path-slew and --netlist go together")
+        if options.path_slew is not None and options.within:
+            raise ReportError("--path-slew lists cells of the top level, which --within leaves")
+        own = Netlist(options.netlist) if options.netlist else None
+        path_slews = {}
+        boundary_drivers = set()
         if options.correct and not options.keep:
             raise ReportError("--correct needs the list that made the layout, in --keep")
         ends = {}
@@ -301,15 +339,42 @@ def main():
             flat = path.name not in REPORT_NAMES
             entries = {}
             if netlist:
-                for kind, pin, slack, verdict, pins in paths:
+                for kind, pin, slack, verdict, pins, _ in paths:
                     if pins and "/" in pin.partition("/")[2]:
                         entries[(kind, pin)] = boundary_end(pins, pin, netlist)
             under = 0
-            for kind, pin, slack, verdict, pins in paths:
+            for kind, pin, slack, verdict, pins, drivers in paths:
                 # A violation printed as 0.0000 was rounded up to it.
                 if slack >= options.margin and not (verdict == "VIOLATED" and options.margin >= 0):
                     continue
                 under += 1
+                # Only paths that miss outright: a driver sized for a path inside the margin costs
+                # its own driver a larger load, and the list's margin rows serve those.
+                if own and kind == "setup" and slack < 0:
+                    names = [name for name, _, _ in drivers]
+                    for name, master, slew in drivers:
+                        inst = name.rpartition("/")[0]
+                        if "/" in inst or "_ASAP7_75t_" not in master or slew <= options.path_slew:
+                            continue
+                        following = pins[pins.index(name) + 1:]
+                        if not following:
+                            raise ReportError(f"{path}: {name} ends its path, so it drives no pin of it")
+                        nxt = following[0].rpartition("/")[0]
+                        if nxt in own.masters and "_ASAP7_75t_" not in own.masters[nxt]:
+                            # the report names the hardened instance's pin itself
+                            loads = [following[0]]
+                        elif nxt in own.cells:
+                            loads = own.load(name, nxt)
+                        elif netlist:
+                            # a flat path enters the hardened instance at the pin that feeds its cell
+                            head = following[0].partition("/")[0]
+                            loads = [f"{head}/{netlist.entry(nxt[len(head) + 1:])}"]
+                        else:
+                            boundary_drivers.add(name)
+                            continue
+                        for load in loads:
+                            worst, views = path_slews.get(load, (options.path_slew - slew, []))
+                            path_slews[load] = (min(worst, options.path_slew - slew), views + [f"{mode}/{corner}"])
                 head, _, rest = pin.partition("/")
                 # The flat check leaves the top's ports to sign-off, whose budgets it does not read.
                 if flat and not rest and not options.within:
@@ -346,6 +411,13 @@ def main():
             else:
                 ends[key] = (slack, views)
 
+    for load, (slack, views) in path_slews.items():
+        worst, seen = ends.get(("slew", load), (slack, []))
+        ends[("slew", load)] = (min(worst, slack), seen + views)
+
+    for name in sorted(boundary_drivers):
+        print(f"eco_paths: {name} left out of the transition list, it drives a hardened instance's pin "
+              f"and no --boundary netlist names it")
     for pin in sorted(ports):
         print(f"eco_paths: {pin} left out, a port of the top, which the flat check leaves to sign-off")
     for pin in sorted(skipped):
@@ -357,7 +429,9 @@ def main():
                   + (f", {'correcting' if options.correct else 'with the rows of'} {os.path.relpath(options.keep)}"
                      if options.keep else "")
                   + (f", ends in hardened instances at their entry pins by {os.path.relpath(options.boundary)}"
-                     if options.boundary else "") + "\n")
+                     if options.boundary else "")
+                  + (f", loads of cells over {options.path_slew:g} ps on failing setup paths by "
+                     f"{os.path.relpath(options.netlist)}" if own else "") + "\n")
         out.write(f"# kind, pin, worst slack (ps), views; ends under {options.margin:g} ps\n")
         for (kind, pin), (slack, views) in rows:
             out.write(f"{kind}\t{pin}\t{slack:.2f}\t{','.join(sorted(set(views)))}\n")

@@ -135,3 +135,66 @@ def test_correct_without_a_kept_list_fails(tmp_path):
     result, _ = run_flat(tmp_path, FLAT, NETLIST, "--correct")
     assert result.returncode == 2
     assert "needs the list" in result.stderr
+
+
+TOP = "\n".join([
+    "module top (clk, out_port);",
+    " input clk;",
+    " output out_port;",
+    " BUFx2_ASAP7_75t_L rebuf1 (.A(n1),",
+    "    .Y(n2));",
+    " BUFx2_ASAP7_75t_L rebuf2 (.A(n2),",
+    "    .Y(n3));",
+    "endmodule",
+]) + "\n"
+
+SLOW_CHAIN = FLAT.replace(
+    "   1    1.1   17.9   65.7  941.9 ^ u_p1/in5/Y (BUFx2_ASAP7_75t_R)",
+    "   1   12.0  130.0   90.0  971.4 ^ rebuf2/Y (BUFx2_ASAP7_75t_L)\n"
+    "   1    1.1   17.9   65.7  941.9 ^ u_p1/in5/Y (BUFx2_ASAP7_75t_R)")
+
+
+def test_path_slew_lists_the_load_of_a_slow_driver(tmp_path):
+    (tmp_path / "top.v").write_text(TOP)
+    result, out = run_flat(tmp_path, SLOW_CHAIN, NETLIST, "--path-slew", "70", "--netlist", str(tmp_path / "top.v"))
+    assert result.returncode == 0, result.stderr
+    rows = [line.split("\t") for line in out.read_text().splitlines() if not line.startswith("#")]
+    # rebuf1 (179.7 ps) drives rebuf2/A; rebuf2 (130 ps) drives the partition, whose pin the
+    # partition's netlist names; the partition's own output buffer is not a cell of this level
+    slews = [row for row in rows if row[0] == "slew"]
+    assert slews == [["slew", "rebuf2/A", "-109.70", "func/slow"], ["slew", "u_p1/xi[2]", "-60.00", "func/slow"]]
+
+
+def test_path_slew_into_a_partition_without_its_netlist_is_named(tmp_path):
+    (tmp_path / "top.v").write_text(TOP)
+    (tmp_path / "flat.rpt").write_text(SLOW_CHAIN)
+    out = tmp_path / "paths.tsv"
+    result = subprocess.run([sys.executable, str(SCRIPT), "--margin", "3", "--path-slew", "70", "--netlist",
+                             str(tmp_path / "top.v"), "--out", str(out), str(tmp_path / "flat.rpt")],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    assert "rebuf2/Y left out of the transition list" in result.stdout
+
+
+def test_path_slew_load_not_in_the_netlist_fails(tmp_path):
+    (tmp_path / "top.v").write_text(TOP.replace(".A(n2)", ".A(n9)"))
+    result, _ = run_flat(tmp_path, SLOW_CHAIN, NETLIST, "--path-slew", "70", "--netlist", str(tmp_path / "top.v"))
+    assert result.returncode == 2
+    assert "has 0 pins on the net of rebuf1/Y" in result.stderr
+
+
+def test_path_slew_without_a_netlist_fails(tmp_path):
+    result, _ = run_flat(tmp_path, FLAT, NETLIST, "--path-slew", "70")
+    assert result.returncode == 2
+    assert "go together" in result.stderr
+
+
+def test_path_slew_leaves_paths_that_meet_timing(tmp_path):
+    (tmp_path / "top.v").write_text(TOP)
+    report = SLOW_CHAIN.replace("-19.6   slack (VIOLATED)", "2.0   slack (MET)").replace(
+        "-19.62 (VIOLATED)", "2.00 (MET)")
+    result, out = run_flat(tmp_path, report, NETLIST, "--path-slew", "70", "--netlist", str(tmp_path / "top.v"))
+    assert result.returncode == 0, result.stderr
+    rows = [line.split("\t") for line in out.read_text().splitlines() if not line.startswith("#")]
+    # under the margin of 3, so listed for setup, but no transition row
+    assert [row[0] for row in rows] == ["setup"]
