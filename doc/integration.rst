@@ -10,9 +10,10 @@ registers are specified in the interface document, and the floorplan and clockin
 the specification.
 
 Figures measured on a layout name the run that made them. The layouts that are handed over are
-the top of ``top-eco-21`` (the ECO of ``top-route-34``, with the AXI divider out of its scan chain
+the top of ``top-eco-24`` (the ECO of ``top-route-34``, with the AXI divider out of its scan chain
 and the supply grid drawn again with its reinforcement) and the partition of ``port-eco-2`` (the
-ECO of ``port-route-9``). Figures named ``checks-8``, ``handoff-4``, ``ci-trial-3``,
+ECO of ``port-route-9``); their hand-off passes its checks (``handoff-5``). Figures named
+``checks-8``, ``handoff-4``, ``ci-trial-3``,
 ``clean-signoff-3`` and ``grid-try-2`` were read on the layouts before the mends at the ports
 (``top-eco-9`` and ``port-route-5``), whose partition had no hold queue, and are kept until these
 layouts have their own readings.
@@ -156,7 +157,7 @@ this grid on the routed layout. The drop figures below assume these sites and pa
 so the chip's bump plan must keep them, and it must keep VDDA on its own two bumps, separate from
 VDD. The limit of 2% on VDDA allows about 1.3 ohm from the bumps to the PLL's pins.
 
-A partition takes 68.7 mW, its six SRAMs taken at 1.5 mW each (``port-signoff-8``). The PLL is taken
+A partition takes 68.7 mW, its six SRAMs taken at 1.5 mW each (``port-signoff-9``). The PLL is taken
 as 6 mW. The power of the whole routed top has not been recorded.
 
 Keep-outs and layers
@@ -464,11 +465,11 @@ They rest on the logic activity of the sustained workload and on the 1.5 mW take
      -
      - 1.23% (8.6 mV at the PLL)
      - ``clean-signoff-3``, ``top-ir-1``
-   * - VDD and VSS, reinforced grid, each partition at its run's 68.7 mW, ``top-eco-14``
+   * - VDD and VSS, reinforced grid, each partition at its run's 68.7 mW, ``top-eco-24``
      - 1% partition, 2% top
      - 0.59%
      - 1.54% (10.8 mV at ``u_port_xn``) and 1.59% (11.2 mV at ``u_port_xp``)
-     - ``port-signoff-8``, ``top-ir-1``
+     - ``port-signoff-9``, ``top-signoff-5``
 
 The top's figures count each partition with the 67.2 mW of its own run, 538 of the top's 590 mW,
 where that run is present. The drop solver takes each partition's current at the middle of its M6
@@ -476,7 +477,8 @@ supply pins; on the floorplan's grid, whose nearest M7 columns stood 11 um from 
 worst points were those pins (``u_port_nic0`` on VDD, ``u_port_xp`` on VSS). The grid that is
 handed over is the reinforced one that the ECO stage draws (section Supplies and bumps): an M7
 pair over each partition's middle, dense M8 and a second set of M9 straps. Sign-off's drop check
-on ``top-eco-14``, with each partition at its own run's power, passes it (``top-ir-1``).
+on ``top-eco-24``, with each partition at its own run's power, passes it (``top-signoff-5``; the
+same figures as ``top-ir-1`` on ``top-eco-14``).
 
 SRAM timing view
 ================
@@ -553,8 +555,8 @@ cross, and the PLL's M9 pins for ``VDDA`` and ``VSS``.
 Open items
 ==========
 
-The block is not signed off at the top. The items below stand open in the project's list of
-misses.
+Both levels pass sign-off (``port-signoff-9``, ``top-signoff-5``). The items below stand open in
+the project's list of misses.
 
 .. list-table::
    :header-rows: 1
@@ -563,14 +565,13 @@ misses.
    * - item
      - figure
      - run
-   * - the top's sign-off on its present layout with the partition's run in place
-     - SIGNOFF OPEN on ``top-eco-21``: 28 checks pass (setup +3.9 ps, hold +1.6 ps), and
-       ``levels`` is open because the partition's GDS was merged again after its run
-     - ``top-signoff-4``
-   * - flat timing across both levels
-     - setup -10.2 ps on four crossbar ends into the X+ and X- partitions, 13.8 ps in all; hold
+   * - flat timing across both levels, which sign-off does not judge
+     - setup -1.7 ps on one crossbar end into the X- partition (``u_port_xn/xi_flit[79]``); hold
        +7.6 ps
-     - ``checks-10``
+     - ``checks-11``
+   * - the partition's floorplan targets
+     - 71.1% of the core placed, against the 62% start
+     - ``signoff/pending``
 
 The following are not misses of a check but are still open for the integrator:
 

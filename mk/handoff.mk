@@ -37,13 +37,18 @@ $(top_views_dir)/rtr_top.lef $(top_views_dir)/rtr_top.v: $(top_views_dir)/rtr_to
 
 # flat timing of both levels
 # A report whose slack misses a limit still goes into the hand-off. The check below fails
-# where a session gave no verdict.
+# where a session gave no verdict. The hand-off's reports list HANDOFF_PATH_COUNT paths a
+# group, in a folder of their own, so that the paths from the spine's registers into the
+# partitions, which the check compares with the views, stand among them behind the crossbar's.
+HANDOFF_CHECK_BUILD := build/checks_handoff
+HANDOFF_PATH_COUNT := 300
 flat_timing_reports := $(foreach corner,slow fast,$(foreach mode,func shift,\
-  $(CHECK_BUILD)/flat-timing/$(corner)_$(mode).rpt $(CHECK_BUILD)/flat-timing/$(corner)_$(mode).log))
+  $(HANDOFF_CHECK_BUILD)/flat-timing/$(corner)_$(mode).rpt $(HANDOFF_CHECK_BUILD)/flat-timing/$(corner)_$(mode).log))
 
 $(flat_timing_reports) &: $(CHECK_PORT_DB) $(CHECK_TOP_DB) $(CHECK_SDC_FUNC) $(CHECK_SDC_SHIFT) \
   scripts/flat_timing.tcl scripts/flat_design.tcl
-	$(MAKE) --no-print-directory flat-timing || echo "flat timing: a limit is missed or a session failed, see the reports"
+	$(MAKE) --no-print-directory flat-timing CHECK_BUILD=$(HANDOFF_CHECK_BUILD) CHECK_PATH_COUNT=$(HANDOFF_PATH_COUNT) \
+	  || echo "flat timing: a limit is missed or a session failed, see the reports"
 
 # hand-off folders
 handoff_port_files := $(port_view_files) constraints/rtr_port.func.sdc constraints/rtr_port.shift.sdc doc/budgets.rst

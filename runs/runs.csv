@@ -138,3 +138,5 @@ top-eco-23,rtr_top,"as top-eco-22 with transition rows only on the failing paths
 top-eco-24,rtr_top,"ECO with the list corrected by top-eco-23's flat timing and top-slack-31, transition rows on its failing paths (513 setup, 654 hold, 27 pins); 636 sizes, 22 transition changes, 1,134 hold buffers, SLVT 26.01%, routing clean; flat setup -1.7 ps at u_port_xn/xi_flit[79]; sign-off's slack passes: setup +2.4 ps, hold +3.5 ps (top-slack-32)",2.4,,3.5,,0,,60652,top_flat_eco.rst
 top-eco-25,rtr_top,"ECO with the list corrected by top-eco-24's flat timing and top-slack-32, a partition's pin listed for transition too (516, 654, 28 pins); flat setup -2.5 ps, 4.8 ps negative over 4 ends; sign-off's slack passes: setup +2.0 ps, hold +2.3 ps (top-slack-33); not taken, top-eco-24 made again from its list",2.0,,2.3,,0,,60652,top_flat_eco.rst
 checks-11,both,"make -k checks on top-eco-24 and port-eco-2 (2 min): insertion 647.3 ps max, 602.8 ps mean over 67,522 sinks; port-register skew 34.2 ps SS, 59.8 ps FF; flat timing FAILS setup -1.7 ps (slow func, u_port_xn/xi_flit[79], the only end), hold +7.6 ps; scan shift of every chain, X-propagation, Vt mix and feed points pass",-1.7,-1.7,7.6,,,,,top_flat_eco.rst
+top-signoff-5,rtr_top,"whole sign-off of top-eco-24 at -j 4 with --record, alone, after port-signoff-9 in the same tree (140 min): SIGNOFF PASS, 29 checks, levels among them; setup +2.4 ps, hold +3.5 ps; drop VDD 1.54%, VSS 1.59%, VDDA 1.23% at 606.8 mW; mutants 28 of 30, control 16 of 20 (2 equivalent), six survivors",2.4,,3.5,,0,6741.2,30931,top_flat_eco.rst
+handoff-5,both,"make handoff (with the hand-off check) on top-eco-24 and port-eco-2, its flat timing at 300 paths a group: every view present and every check passes; ten boundary paths through the partition's views agree with flat timing within 2 ps; flat timing in the hand-off -1.7 ps setup (slow func), +7.6 ps hold (fast func); the damaged copy fails as planted. handoff-4's flat reports of 20 paths a group held no path from a spine register into a partition on this layout, so the check had none to compare",-1.7,,7.6,,,,,top_flat_eco.rst

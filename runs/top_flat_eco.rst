@@ -131,9 +131,25 @@ Sign-off
 --------
 
 The top's whole run on ``top-eco-21`` (``top-signoff-4``, commit ``6071981``, 133 minutes at
-``-j 4``, alone) passes 28 checks, DRC, LVS, timing (setup +3.9 ps, hold +1.6 ps), drop, bench,
-coverage, mutants and both gate-level simulations among them, and ends SIGNOFF OPEN on
-``levels``: no run of the partition has judged the partition's GDS in that tree. The top's build
-of ``top-eco-15`` had merged the partition's GDS again, with new dates in its record headers,
-after ``port-signoff-8`` had judged the earlier file. The top stays open until the partition's
-whole run and then the top's are made again in one tree.
+``-j 4``, alone) passed 28 checks and ended SIGNOFF OPEN on ``levels``: the top's build of
+``top-eco-15`` had merged the partition's GDS again, with new dates in its record headers, after
+``port-signoff-8`` had judged the earlier file.
+
+In the tree of ``top-eco-24`` the partition's whole run came first (``port-signoff-9``, commit
+``cac82fb``, 74 minutes; the partition's GDS was not merged again by any of the top's ECO runs,
+as its checksum showed after each), and the top's whole run followed with no flow step between
+(``top-signoff-5``, commit ``831b815``, 140 minutes at ``-j 4``, alone)::
+
+    PASS  slack        42 of 42 items passed, 2234 s
+    PASS  ir           3 of 3 items passed, 4666 s
+    PASS  mutants      2 of 2 items passed, 7880 s
+    PASS  drc          3 of 3 items passed, 8356 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... cell_area_um2=6741.2 ... power_mw=606.8 period_ns=6.4 setup_slack_ns=0.002446 hold_slack_ns=0.0035
+    SIGNOFF PASS rtr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    SIGNOFF PASS rtr_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The drop there is VDD 1.54%, VSS 1.59% and VDDA 1.23%. Mutants: 28 of 30 caught, control 16 of 20
+with 2 proved equivalent; the six survivors are listed in the README's weaknesses. Flat timing,
+which sign-off does not judge, stays a listed miss at -1.7 ps (``checks-11``).
