@@ -74,10 +74,20 @@ passes only when the verifier reports exactly that error. Everything is built in
      - ``NP = 1``, ``NI = 3``, ``NO = 3``, ``NV = 1``, ``QMAX = 1``, ``ALLOW = 2``,
        ``SAT = 2``, ``AGE_MAX = 0``, ``PACKETS = 3``, ``OLDER = 3``
      - no error
-     - fails
-     - under 5 s
+     - ALLOC_THREE_STATES
+     - ALLOC_THREE_TIME
    * - ``alloc_three_no_pass_set``
      - as ``alloc_three``, ``PASS_SET = false``
+     - output idle while a front flit for it is grantable
+     - varies
+     - under 5 s
+   * - ``alloc_three_idle_leaves``
+     - as ``alloc_three``, ``KEEP_SET = false``
+     - output idle while a front flit for it is grantable
+     - varies
+     - under 5 s
+   * - ``alloc_three_no_turns``
+     - as ``alloc_three``, ``TURNS = false``
      - output idle while a front flit for it is grantable
      - varies
      - under 5 s
@@ -97,10 +107,10 @@ State counts of the passing configurations repeat exactly. The count and the tim
 counterexample is reported depend on the order in which the two threads meet it, so they vary
 from run to run.
 
-``alloc_three`` does not pass. The verifier reports the bounded-wait error with rule 4 as the RTL
-has it (see Counterexamples), so ``make model`` exits non-zero. With that error taken out of the
-model, the configuration explores 268,856 states in about one minute on two threads, so a rule
-that keeps the bound can be checked within the limit.
+``alloc_three`` with older streams at all three outputs (``OLDER`` = 7) does not fit in the
+limit. Run alone on three threads (run ``model-alloc-all-1``), it holds a bound of five cycles
+(``WAIT`` = 5) over 869,636 states in 320 s and fails with a bound of four, because the output
+that waits can itself have refused the port once before (rule 7).
 
 Credit link
 -----------
@@ -180,7 +190,7 @@ Allocation pipeline
 ``alloc.m`` holds two input ports with two input VCs each and the allocator, crossbar and output
 stages, cycle by cycle from VC selection (cycle 2) to the output stage (cycle 6). Each port has a
 queue per VC with its committed and speculative state, the pass-over set with its hold counter, the
-request register, and a record of the request whose outcome arrives next (VC, output and position
+flag of a loss since the last grant, the order of the last refusals, the request register, and a record of the request whose outcome arrives next (VC, output and position
 behind the committed front). The allocator has the drop flags, the grant registers, ownership, the
 binding table, the rotation pointer of each output, the grant history of three cycles, the
 registered credit view (one bit per output VC) and the registered head, body and idle hints. The
@@ -269,29 +279,34 @@ Rules of the allocation pipeline
 #. On a loss the port restores every VC to its committed state and selects again in the same
    cycle. The record of the dropped request is cleared, so its outcome is not taken as a second
    loss. Each port keeps a pass-over set (``pass_q``, one bit per output) and a hold counter, both
-   cleared by reset. The allocator registers for each output whether it had no winner in the
-   cycle (``hint_idle``), and the port sees it one cycle later, as it sees the head hint. The live
-   set is ``pass_q`` less the outputs whose idle hint is set. The speculative selection uses the
-   live set, and the replay after a loss uses the live set with the lost request's output added.
-   A VC is ready when its count and its hint allow it, and fresh when it is ready and its front
-   flit goes to an output outside the set. The selection takes the oldest fresh VC, or the oldest
-   ready VC when none is fresh, so a port requests whenever a VC is ready. At the end of a cycle
-   with a loss the set takes the replay's set and the counter is loaded with ``PASS_HOLD`` - 1
-   (``PASS_HOLD`` is 16 in the RTL). Without a loss the set is cleared when the counter is zero,
-   and otherwise it takes the live set and the counter is decremented.
+   cleared by reset, a flag that is set by a loss and cleared by a grant (``unserved``), and the
+   order in which the outputs last refused it (``before``). The allocator registers for each
+   output whether it had no winner in the cycle (``hint_idle``), and the port sees it one cycle
+   later, as it sees the head hint. The live set is ``pass_q``, less the outputs whose idle hint
+   is set when the flag is clear. The speculative selection uses the live set, and the replay
+   after a loss uses the live set with the lost request's output added. A VC is ready when its
+   count and its hint allow it, and fresh when it is ready and its front flit goes to an output
+   outside the set. The selection takes the oldest fresh VC. When none is fresh, the replay takes
+   the ready VC whose output refused the port longest ago, the lost output counted last, and the
+   speculative selection takes the oldest ready VC, so a port requests whenever a VC is ready. At
+   the end of a cycle with a loss the set takes the replay's set and the counter is loaded with
+   ``PASS_HOLD`` - 1 (``PASS_HOLD`` is 16 in the RTL). Without a loss the set is cleared when the
+   counter is zero, and otherwise it takes the live set and the counter is decremented.
 #. The hints are registered from the allocator's view of the current cycle (the free VCs and the
    body view of each binding, before the current cycle's grants). A port uses them in the next
    cycle to select the request that is arbitrated in the cycle after.
 #. A head that is also a tail takes no ownership and writes no binding. It still moves the
    rotation pointer past the VC it was given.
-#. An output is idle for at most four consecutive cycles while one port that is granted nothing
-   in those cycles holds a grantable front flit for it. The model checks the bound for any port
-   ungranted in each cycle, at its own size. ``alloc``, ``alloc_two`` and
-   ``alloc_three_steady`` hold it, ``alloc_two`` fails with a bound of three, and
-   ``alloc_three``, whose older streams come and go in any cycle, breaks it. At full size a port
-   learns each refused output by a loss, two cycles each, so with front flits for more than two
-   refused outputs the bound grows by two cycles for each further one. The RTL has no assertion
-   of this bound.
+#. An output is idle for at most 2k consecutive cycles while one port that is granted nothing
+   in those cycles holds a grantable front flit for it, where k is the number of outputs, two or
+   more, that refuse the port in those cycles: four cycles with two refused outputs, and two more
+   for each further one. From a loss until its next grant the port's set only grows, so each
+   refused output costs one loss of two cycles, and the replays that find no fresh VC take the
+   refused outputs in the order of their last refusal, so an output that refused the port before
+   it fell idle is tried again after at most k - 1 other losses. The model checks the bound of
+   four for any port ungranted in each cycle, at its own size. ``alloc``, ``alloc_two``,
+   ``alloc_three`` and ``alloc_three_steady`` hold it and ``alloc_two`` fails with a bound of
+   three. The RTL has no assertion of this bound.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -337,11 +352,12 @@ it is never idle, so the port selects VC 2 in cycle 5 while VC 1 is refused. Tha
 dropped in cycle 6 and the replay, which passes over outputs 0 and 1, selects VC 2 again. It is
 granted in cycle 7, after four idle cycles of output 2.
 
-``alloc_three`` does not pass with rule 4. In the shortest trace, found on one thread, the port
+``alloc_three_idle_leaves`` lets an output leave the set by its idle hint before the port's
+next grant. In the shortest trace, found on one thread, the port
 holds heads for output 0 on VC 0, for output 1 on VC 1 and for output 2 on VC 2, and older
 streams take output 0 in cycles 3 and 7 and output 1 in cycle 5.
 
-.. list-table:: Shortest trace of ``alloc_three``
+.. list-table:: Shortest trace of ``alloc_three_idle_leaves``
    :header-rows: 1
 
    * - cycle
@@ -377,18 +393,23 @@ streams take output 0 in cycles 3 and 7 and output 1 in cycle 5.
      -
      -
 
-Output 2 has no winner in cycles 3 to 7 while the port is granted nothing and holds a grantable
-head for it, which breaks the bound in cycle 7. The cause is the idle hint. An output that
-refuses the port in cycle t has no winner in cycle t + 1 unless its older stream wins again,
-because the port's next request is dropped in that cycle. The output then leaves the set in
-cycle t + 2, before the port has tried any other output, and the lower VC for it is selected
-again ahead of the VC for output 2. In longer traces the older streams keep this up, each taking
-its output once every four cycles, exactly when the port's request for it arrives, so outputs 0
-and 1 refuse the port alternately as in ``alloc_three_no_pass_set``. The verifier reports the
-error in cycle ``WAIT`` + 3 for every bound tried (``WAIT`` = 4, 6, 8, 16 and 24). The pattern
-repeats every four cycles, so the wait has no bound under rule 4. In the router the older streams
-are packets older than the port's own, so such a pattern lasts only while older traffic lasts
-(age priority), until the ages saturate at 65,535 and ties go to the lower port.
+Output 2 has no winner in cycles 3 to 7 while the port is granted nothing and holds a grantable head
+for it, which breaks the bound in cycle 7. An output that refuses the port in cycle t has no winner
+in cycle t + 1 unless its older stream wins again, because the port's next request is dropped in
+that cycle. The output then leaves the set in cycle t + 2, before the port has tried any other
+output, and the lower VC for it is selected again ahead of the VC for output 2. In longer traces the
+older streams keep this up, each taking its output once every four cycles, exactly when the port's
+request for it arrives, so outputs 0 and 1 refuse the port alternately as in
+``alloc_three_no_pass_set``. Rule 4 keeps the set from the loss until the next grant, and
+``alloc_three`` passes.
+
+``alloc_three_no_turns`` lets a replay that finds no fresh VC take the oldest ready VC, as the
+speculative selection does. In the shortest trace the port holds heads for output 0 on VCs 1 and 2
+and for output 1 on VC 0. VC 1 is refused at output 0 in cycle 3 and VC 0 at output 1 in cycle
+5. With both outputs in the set the replay takes VC 0 again, the lowest of equal ages, and output
+1 refuses it again in cycle 7. Output 0 is idle from cycle 4 while the port holds two grantable
+heads for it, and the bound breaks in cycle 8. With rule 4 the replay of cycle 6 takes output 0,
+which refused the port longer ago, and its head is granted in cycle 7.
 
 Testbench cases
 ---------------

@@ -1,7 +1,7 @@
 MODEL_SRC := model/murphi
 MODEL_DIR := build/model
 MODEL_THREADS := 2
-MODEL_TIME := 300
+MODEL_TIME := 600
 
 # name | model | constant edits | expected result ("pass" or the error it must report)
 MODEL_RUNS := \
@@ -17,6 +17,10 @@ MODEL_RUNS := \
   alloc_two_flight_3|alloc|NO:2 ALLOW:2 SAT:2 AGE_MAX:0 FLIGHT:3|grant without a credit; \
   alloc_three|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER:3|pass; \
   alloc_three_no_pass_set|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER:3 PASS_SET:false|output idle while a front flit for it is grantable; \
+  alloc_three_idle_leaves|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER:3 KEEP_SET:false|output idle while a front flit for it is grantable; \
+  alloc_three_no_turns|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER:3 TURNS:false|output idle while a front flit for it is grantable; \
+  alloc_three_all|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER:7 WAIT:5|pass; \
+  alloc_three_all_four|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER:7|output idle while a front flit for it is grantable; \
   alloc_three_steady|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER_STEADY:3|pass; \
   alloc_three_steady_no_pass_set|alloc|NP:1 NI:3 NO:3 NV:1 QMAX:1 ALLOW:2 SAT:2 AGE_MAX:0 PACKETS:3 OLDER_STEADY:3 PASS_SET:false|output idle while a front flit for it is grantable
 

@@ -130,8 +130,9 @@ module rtr_port_vcsel
   assign lost = late_valid && !gnt_valid;
 
   // outputs passed over, kept for PASS_HOLD cycles after the last loss
-  // An output that the allocator saw idle leaves the set at once. The lost output of this
-  // cycle stays in it, since it was refused in the cycle that the idle hint reports.
+  // From a loss until the next grant the set only grows, because an output that refuses the
+  // port now and then looks idle in between and would be chosen again ahead of the others.
+  // Once the port is granted, an output that the allocator saw idle leaves the set at once.
   localparam int PASS_HOLD = 16;
   localparam int HOLD_W = $clog2(PASS_HOLD);
 
@@ -139,9 +140,41 @@ module rtr_port_vcsel
   logic [NUM_PORTS-1:0] pass_live;
   logic [NUM_PORTS-1:0] pass_late;
   logic [HOLD_W-1:0]    pass_hold;
+  logic                 unserved;
 
-  assign pass_live = pass & ~hint_idle;
+  assign pass_live = unserved ? pass : pass & ~hint_idle;
   assign pass_late = pass_live | (NUM_PORTS'(1) << late_out);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unserved <= 1'b0;
+    end else if (lost) begin
+      unserved <= 1'b1;
+    end else if (gnt_valid) begin
+      unserved <= 1'b0;
+    end
+  end
+
+  // order of the last refusals
+  // Each output has a rank, 0 for the one that refused the port longest ago. A refusal moves
+  // its output to the last rank and the ranks above its old one down by one.
+  logic [2:0] turn_rank [NUM_PORTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        turn_rank[o] <= 3'(NUM_PORTS - 1 - o);
+      end
+    end else if (lost) begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        if (late_out == 3'(o)) begin
+          turn_rank[o] <= 3'(NUM_PORTS - 1);
+        end else if (turn_rank[o] > turn_rank[late_out]) begin
+          turn_rank[o] <= turn_rank[o] - 1'b1;
+        end
+      end
+    end
+  end
 
   // per-vc state, speculative and committed
   logic [RING_W-1:0]   s_rp [NUM_VC];
@@ -164,7 +197,7 @@ module rtr_port_vcsel
   logic [NUM_VC-1:0]        s_fresh;
   logic [NUM_VC-1:0]        c_fresh;
   logic [NUM_VC-1:0]        s_elig;
-  logic [NUM_VC-1:0]        c_elig;
+  logic [NUM_VC-1:0]        c_turn;
   logic [NUM_VC*AGE_W-1:0]  s_ages;
   logic [NUM_VC*AGE_W-1:0]  c_ages;
   logic [NUM_VC-1:0]        s_pick;
@@ -380,12 +413,40 @@ module rtr_port_vcsel
       granted |-> (c_cnt[v] != '0 && c_entry[v] == grant_entry && c_tail[v] == grant_tail));
   end
 
+  // turn order of the VCs for a replay with nothing fresh
+  // The output that refused the port longest ago goes first and the lost one last, and the
+  // VCs of one output go by age. The order comes from registers only, so that the late ready
+  // bits meet a single arbiter, as in the selection by age.
+  logic [3:0]        vc_rank [NUM_VC];
+  logic [NUM_VC-1:0] turn_first [NUM_VC];
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      vc_rank[v] = (c_out[v] == late_out) ? 4'(NUM_PORTS) : {1'b0, turn_rank[c_out[v]]};
+    end
+    for (int v = 0; v < NUM_VC; v++) begin
+      for (int u = 0; u < NUM_VC; u++) begin
+        logic older;
+        older = (v < u) ? c_age[v] >= c_age[u] : c_age[v] > c_age[u];
+        turn_first[v][u] = vc_rank[v] < vc_rank[u] || (vc_rank[v] == vc_rank[u] && older);
+      end
+    end
+    for (int v = 0; v < NUM_VC; v++) begin
+      c_turn[v] = c_ready[v];
+      for (int u = 0; u < NUM_VC; u++) begin
+        if (u != v) begin
+          c_turn[v] = c_turn[v] && (!c_ready[u] || turn_first[v][u]);
+        end
+      end
+    end
+  end
+
   // selection, both ways; the loss picks between them late
-  // the passed-over VCs are taken only when no other VC is ready
+  // The passed-over VCs are taken only when no other VC is ready. A replay then takes the
+  // output that refused the port longest ago, so that the refused outputs are tried in turn.
   assign s_elig = (|s_fresh) ? s_fresh : s_ready;
-  assign c_elig = (|c_fresh) ? c_fresh : c_ready;
   assign s_pick = oldest(s_elig, s_ages);
-  assign c_pick = oldest(c_elig, c_ages);
+  assign c_pick = (|c_fresh) ? oldest(c_fresh, c_ages) : c_turn;
   assign s_take = throttle ? '0 : s_pick;
   assign c_take = throttle ? '0 : c_pick;
 
@@ -444,8 +505,8 @@ module rtr_port_vcsel
   end
 
   // pass-over set
-  // A refused output that stays busy is tried again once the set times out. One that falls
-  // idle leaves the set through the idle hint.
+  // A refused output that stays busy is tried again in its turn or once the set times out. One
+  // that falls idle after the port's next grant leaves the set through the idle hint.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass <= '0;

@@ -2562,6 +2562,148 @@ module rtr_tb;
     wait_quiet(3000);
   endtask
 
+  // X+ and Z- each take an old head in every fourth cycle, for Y+ and X-, Z- at a phase of its
+  // own. Y- then sends heads for Y+, X- and Z+ on VCs 0 to 2, the Y+ ones oldest. Both refused
+  // outputs fall idle between the old heads, and Z+ carries nothing else, so Z+ may stay idle
+  // for at most four cycles in a row while Y- is granted nothing and holds a selectable Z+ head.
+  localparam int INTERMITTENT_PERIOD = 4;
+  localparam int INTERMITTENT_PACKETS = 40;
+
+  function automatic logic refusal_head_credit(int o, logic [1:0] allowed);
+    for (int u = 0; u < NUM_VC; u++)
+      if (allowed[class_of(u)] && !out_open[o][u] && refusal_credit(o, u))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic intermittent_refusals_case(string name, int start_offset, int phase);
+    int base;
+    int start;
+    int finish;
+    int heads;
+    int at;
+    int placed;
+    int misplaced;
+    int idle;
+    int idle_max;
+    int idle_end;
+    int sent [3];
+    int outputs [3] = '{2, 1, 4};
+    int taken [$];
+    logic [1:0] allowed;
+    logic [31:0] tag;
+    logic found;
+    logic granted;
+    string figures;
+    string verdict;
+    wait_quiet(600);
+    verdict = "";
+
+    // queued heads
+    heads = (start_offset + REFUSAL_SETTLE + REFUSAL_WINDOW) / INTERMITTENT_PERIOD;
+    src_enable[0] = 1'b0;
+    src_enable[3] = 1'b0;
+    src_enable[5] = 1'b0;
+    for (int k = 0; k < heads; k++) begin
+      void'(push_packet(0, k % NUM_VC, dest_for(2, cfg_node, cfg_ring), 1'b0, 65000, 1));
+      void'(push_packet(5, k % NUM_VC, dest_for(1, cfg_node, cfg_ring), 1'b0, 65000, 1));
+    end
+    for (int k = 0; k < INTERMITTENT_PACKETS; k++) begin
+      void'(push_packet(3, 0, dest_for(2, cfg_node, cfg_ring), 1'b0, 50000, 1));
+      void'(push_packet(3, 1, dest_for(1, cfg_node, cfg_ring), 1'b0, 40000, 1));
+      void'(push_packet(3, 2, dest_for(4, cfg_node, cfg_ring), 1'b0, 30000, 1));
+    end
+    allowed = route(3, 2, dest_for(4, cfg_node, cfg_ring), 1'b0, cfg_node, cfg_ring).allowed;
+
+    base = int'(cycle) + 4;
+    start = base + start_offset;
+    finish = start + REFUSAL_SETTLE + REFUSAL_WINDOW;
+    placed = 0;
+    misplaced = 0;
+    idle = 0;
+    idle_max = 0;
+    idle_end = -1;
+    for (int k = 0; k < 3; k++)
+      sent[k] = 0;
+    while (int'(cycle) < finish) begin
+      @(posedge clk);
+
+      // A source samples its enable at the edge that starts its offer, so the enable written
+      // here decides the offer two cycles on.
+      at = int'(cycle) + 2 - base;
+      src_enable[0] <= at >= 0 && at % INTERMITTENT_PERIOD == 0 && at / INTERMITTENT_PERIOD < heads;
+      src_enable[5] <= at >= phase && (at - phase) % INTERMITTENT_PERIOD == 0
+                       && (at - phase) / INTERMITTENT_PERIOD < heads;
+      src_enable[3] <= at >= start_offset;
+
+      // old heads on their cycles
+      at = int'(cycle) - base;
+      if (rx_valid[0] === 1'b1 && rx_ready[0] === 1'b1) begin
+        if (at >= 0 && at % INTERMITTENT_PERIOD == 0)
+          placed++;
+        else
+          misplaced++;
+      end
+      if (rx_valid[5] === 1'b1 && rx_ready[5] === 1'b1) begin
+        if (at >= phase && (at - phase) % INTERMITTENT_PERIOD == 0)
+          placed++;
+        else
+          misplaced++;
+      end
+
+      // Y- heads on the outputs
+      granted = 1'b0;
+      for (int o = 0; o < NUM_PORTS; o++)
+        if (take[o]) begin
+          tag = flit_tag(tx_flit[o], found);
+          if (found && tag[23:21] == 3'd3) begin
+            granted = 1'b1;
+            for (int k = 0; k < 3; k++)
+              if (o == outputs[k] && int'(cycle) >= start + REFUSAL_SETTLE)
+                sent[k]++;
+            if (o == 4 && tag[20:18] == 3'd2)
+              void'(taken.pop_front());
+          end
+        end
+
+      // idle Z+ cycles with a selectable Y- head and no Y- grant
+      if (take[4] || granted || int'(cycle) < start || taken.size() == 0 ||
+          int'(cycle) - taken[0] < REFUSAL_REACH || !refusal_head_credit(4, allowed))
+        idle = 0;
+      else if (++idle > idle_max) begin
+        idle_max = idle;
+        idle_end = int'(cycle);
+      end
+      if (rx_valid[3] === 1'b1 && rx_ready[3] === 1'b1 && rx_vc[3] == 3'd2)
+        taken.push_back(int'(cycle));
+    end
+    src_enable[0] <= 1'b1;
+    src_enable[5] <= 1'b1;
+
+    figures = $sformatf("Y- sent %0d flits to Y+, %0d to X- and %0d to Z+ in %0d cycles, longest Z+ idle run with a selectable flit %0d cycles",
+                        sent[0], sent[1], sent[2], REFUSAL_WINDOW, idle_max);
+    if (idle_end >= 0)
+      figures = {figures, $sformatf(" up to cycle %0d", idle_end)};
+    if (misplaced > 0 || placed != 2 * heads)
+      verdict = $sformatf(" %0d of %0d X+ and Z- heads taken on their cycles, %0d on others",
+                          placed, 2 * heads, misplaced);
+    else if (sent.sum() == 0)
+      verdict = $sformatf(" Y- sent no flit in cycles %0d to %0d after it started",
+                          REFUSAL_SETTLE, REFUSAL_SETTLE + REFUSAL_WINDOW);
+    else if (sent[2] == 0)
+      verdict = " Y- sent nothing to Z+";
+    else if (idle_max > REFUSAL_GAP - 1)
+      verdict = $sformatf(" Z+ idle for %0d cycles up to cycle %0d while Y- held a selectable flit for it and was granted nothing",
+                          idle_max, idle_end);
+    if (verdict == "")
+      $display("case %s: PASS %s", name, figures);
+    else begin
+      $display("case %s: FAIL%s; %s", name, verdict, figures);
+      fail($sformatf("case %s:%s", name, verdict));
+    end
+    wait_quiet(3000);
+  endtask
+
   task automatic run_passover();
     trace_t item;
     int stream_tail;
@@ -2637,6 +2779,13 @@ module rtr_tb;
     two_refusals_case("two_refused_head", REFUSED_HEAD);
     idle_output_case("idle_output", 1'b0, IDLE_OUTPUT_DELAY);
     idle_output_case("idle_output_four", 1'b1, IDLE_OUTPUT_DELAY_FOUR);
+    intermittent_refusals_case("intermittent_refused_24", 24, 2);
+    intermittent_refusals_case("intermittent_refused_25", 25, 2);
+    intermittent_refusals_case("intermittent_refused_26", 26, 2);
+    intermittent_refusals_case("intermittent_refused_27", 27, 2);
+    intermittent_refusals_case("intermittent_phase_0", 24, 0);
+    intermittent_refusals_case("intermittent_phase_1", 24, 1);
+    intermittent_refusals_case("intermittent_phase_3", 24, 3);
     finish_run();
   endtask
 

@@ -14,6 +14,8 @@ const
   PASS_OVER: true;
   PASS_SET: true;
   PASS_HOLD: 16;
+  KEEP_SET: true;
+  TURNS: true;
   HINTS: true;
   OLDER: 0;
   OLDER_STEADY: 0;
@@ -96,6 +98,8 @@ var
   spec: array [port_t] of array [ivc_t] of 0..QMAX;
   pass_q: array [port_t] of array [out_t] of boolean;
   hold: array [port_t] of 0..PASS_HOLD-1;
+  unserved: array [port_t] of boolean;
+  before: array [port_t] of array [out_t] of array [out_t] of boolean;
   req: array [port_t] of req_t;
   sent: array [port_t] of sent_t;
   xo: array [port_t] of moving_t;
@@ -224,6 +228,12 @@ begin
       pass_q[p][o] := false;
     endfor;
     hold[p] := 0;
+    unserved[p] := false;
+    for o: out_t do
+      for j: out_t do
+        before[p][o][j] := o > j;
+      endfor;
+    endfor;
     clear_req(req[p]);
     sent[p].valid := false;
     undefine sent[p].ivc;
@@ -293,6 +303,7 @@ var
   skip: array [out_t] of boolean;
   best: 0..NI;
   fallback: 0..NI;
+  turn: 0..NI;
   f: flit_t;
   waiting: boolean;
   len: 1..2;
@@ -506,6 +517,12 @@ begin
     endif;
     if loss then
       pass_out := sent[p].out;
+      for oo: out_t do
+        if oo != pass_out then
+          before[p][pass_out][oo] := false;
+          before[p][oo][pass_out] := true;
+        endif;
+      endfor;
       for i: ivc_t do
         spec[p][i] := 0;
       endfor;
@@ -550,11 +567,12 @@ begin
     endif;
 
     for oo: out_t do
-      pass_live[oo] := pass_q[p][oo] & !hint_idle[oo];
+      pass_live[oo] := pass_q[p][oo] & ((KEEP_SET & unserved[p]) | !hint_idle[oo]);
       skip[oo] := pass_live[oo] | (loss & PASS_OVER & oo = pass_out);
     endfor;
     best := NI;
     fallback := NI;
+    turn := NI;
     for i: ivc_t do
       if spec[p][i] < q[p][i].n then
         f := q[p][i].e[spec[p][i]];
@@ -571,12 +589,25 @@ begin
           elsif f.age > q[p][fallback].e[spec[p][fallback]].age then
             fallback := i;
           endif;
+          if turn = NI then
+            turn := i;
+          else
+            alias t: q[p][turn].e[spec[p][turn]] do
+              if f.out = t.out ? f.age > t.age : before[p][f.out][t.out] then
+                turn := i;
+              endif;
+            endalias;
+          endif;
         endif;
       endif;
     endfor;
-    -- passed-over VCs only when nothing else is ready
+    -- passed-over VCs only when nothing else is ready, a replay taking the output refused longest ago
     if best = NI & PASS_OVER & PASS_SET then
-      best := fallback;
+      if TURNS & loss then
+        best := turn;
+      else
+        best := fallback;
+      endif;
     endif;
 
     -- the hold counter is cleared with the set, because its value does not matter while the set is empty
@@ -597,6 +628,17 @@ begin
       if forall oo: out_t do !pass_q[p][oo] endforall then
         hold[p] := 0;
       endif;
+    endif;
+
+    if loss then
+      unserved[p] := true;
+    elsif granted then
+      unserved[p] := false;
+    for o: out_t do
+      for j: out_t do
+        before[p][o][j] := o > j;
+      endfor;
+    endfor;
     endif;
 
     if best = NI then
