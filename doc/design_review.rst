@@ -291,3 +291,59 @@ output restarts the one timer of the set, so an output refused first can wait up
 cycles for each further refused output before it is tried again. The queue's write selects fan
 out to 978 flops, and the output stage's worst path at synthesis fell from 67 to 41 ps of slack;
 the partition's layout is judged by its own sign-off run.
+
+Review of the pass-over turns
+=============================
+
+The change that keeps a port's pass-over set from a loss until its next grant and takes the
+refused outputs in turn (specification, VC selection) was reviewed in the same way after it was
+built. The review worked cases through the RTL cycle by cycle and ran a monitor of rule 7 of the
+protocol model on every bench run and on 200 stress rounds of its own: two to four older
+streams with periods of 4, 6, 8 and 10 cycles at any phase, packets of one to six flits, a
+waiting port on any port with three to six VCs and staggered ages, and outputs limited by credit
+with the partner stalling 30 to 80% of the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The bound was stated with k counting only the outputs that refused the port within the
+       idle run. NIC0 was refused at output 5, which then looked idle in the cycle of its dropped
+       request, and at outputs 7 and 1 two and four cycles later; output 5 stood idle for five
+       cycles with two refusals inside the run (discard run). Over all runs, no idle run exceeded
+       2k with k counting every output refused since the port's last grant, the waiting one
+       included.
+     - minor
+     - The specification, rule 7 and the interface's row count k that way: four cycles while
+       fewer than three outputs have refused the port, and 2k with k of them.
+     - ``make model`` (``alloc_three_all`` holds five cycles with three outputs and fails with
+       four)
+   * - T2
+     - The allocation model restored its order of refusals on every grant, which the RTL does
+       not. In 95 of 858 replays without a fresh VC in the workload run the model's order would
+       have chosen another output than the RTL.
+     - minor
+     - The model keeps the order across grants, as the RTL and rule 4 do.
+     - ``make model``
+   * - T3
+     - The model's table lacked the figures of ``alloc_three`` and the rows of
+       ``alloc_three_all``, and the specification still described a replay that empties the set.
+     - minor
+     - The documents describe the design as built.
+     - the documents
+
+The review found sound the turn ranks, which stayed a permutation in every cycle, core resets
+under traffic included, the reset of the loss flag and the ranks, the register-only inputs of
+the turn arbiter apart from the ready bits, and the release of the set 16 cycles after the last
+loss. No flit was lost, duplicated or sent out of order, no assertion fired, and no state was
+unknown. The twelve bench runs pass with 3,200 Gb/s on the permutation, 2,000 Gb/s under uniform
+traffic and 3,197 Gb/s where eight interleaved VCs meet four. Allowed by the rule but weak: at
+phase 2 of the passover run's intermittent_refused cases Y- sends almost nothing to X- while
+the older Z- stream lasts, and with three or four refused outputs idle runs of 7 to 9 cycles
+occur in the workload, order, resets and review runs.

@@ -8,11 +8,11 @@ selection to the output stage. Both models advance one clock cycle per rule and 
 that the receiving state does not expect is an error in both.
 
 The models are in ``model/murphi/``. ``make model`` generates the verifiers with rumur, compiles
-them with ``cc -O2 -mcx16``, runs each configuration on two threads with a limit of five minutes
+them with ``cc -O2 -mcx16``, runs each configuration on two threads with a limit of twenty minutes
 and exits non-zero if any configuration fails. A configuration that must show a counterexample
 passes only when the verifier reports exactly that error. Everything is built in ``build/model/``.
 
-.. list-table:: Configurations of ``make model``
+.. list-table:: Configurations of ``make model``, figures of run ``model-1``
    :header-rows: 1
 
    * - configuration
@@ -24,7 +24,7 @@ passes only when the verifier reports exactly that error. Everything is built in
      - none
      - no error
      - 405,278
-     - 37 s
+     - 35 s
    * - ``link_ready_low_1``
      - ``READY_LOW = 1``
      - no credit duplicated (invariant fails)
@@ -43,13 +43,13 @@ passes only when the verifier reports exactly that error. Everything is built in
    * - ``alloc``
      - none
      - no error
-     - 251,888
-     - 22 s
+     - 316,552
+     - 27 s
    * - ``alloc_two``
      - ``NO = 2``, ``ALLOW = 2``, ``SAT = 2``, ``AGE_MAX = 0``
      - no error
-     - 440,160
-     - 47 s
+     - 2,614,178
+     - 225 s
    * - ``alloc_two_drop_is_loss``
      - as ``alloc_two``, ``DROP_IS_LOSS = true``
      - output idle while a front flit for it is grantable
@@ -74,8 +74,8 @@ passes only when the verifier reports exactly that error. Everything is built in
      - ``NP = 1``, ``NI = 3``, ``NO = 3``, ``NV = 1``, ``QMAX = 1``, ``ALLOW = 2``,
        ``SAT = 2``, ``AGE_MAX = 0``, ``PACKETS = 3``, ``OLDER = 3``
      - no error
-     - ALLOC_THREE_STATES
-     - ALLOC_THREE_TIME
+     - 322,234
+     - 69 s
    * - ``alloc_three_no_pass_set``
      - as ``alloc_three``, ``PASS_SET = false``
      - output idle while a front flit for it is grantable
@@ -91,12 +91,22 @@ passes only when the verifier reports exactly that error. Everything is built in
      - output idle while a front flit for it is grantable
      - varies
      - under 5 s
+   * - ``alloc_three_all``
+     - as ``alloc_three``, ``OLDER = 7``, ``WAIT = 5``
+     - no error
+     - 1,266,796
+     - 524 s
+   * - ``alloc_three_all_four``
+     - as ``alloc_three``, ``OLDER = 7``
+     - output idle while a front flit for it is grantable
+     - varies
+     - under 5 s
    * - ``alloc_three_steady``
      - ``NP = 1``, ``NI = 3``, ``NO = 3``, ``NV = 1``, ``QMAX = 1``, ``ALLOW = 2``,
        ``SAT = 2``, ``AGE_MAX = 0``, ``PACKETS = 3``, ``OLDER_STEADY = 3``
      - no error
-     - 30,233
-     - 4 s
+     - 39,033
+     - 5 s
    * - ``alloc_three_steady_no_pass_set``
      - as ``alloc_three_steady``, ``PASS_SET = false``
      - output idle while a front flit for it is grantable
@@ -107,10 +117,9 @@ State counts of the passing configurations repeat exactly. The count and the tim
 counterexample is reported depend on the order in which the two threads meet it, so they vary
 from run to run.
 
-``alloc_three`` with older streams at all three outputs (``OLDER`` = 7) does not fit in the
-limit. Run alone on three threads (run ``model-alloc-all-1``), it holds a bound of five cycles
-(``WAIT`` = 5) over 869,636 states in 320 s and fails with a bound of four, because the output
-that waits can itself have refused the port once before (rule 7).
+``alloc_three_all`` lets older streams take all three outputs, so that the output that waits can
+itself have refused the port once before (rule 7). It is the longest configuration, at about
+nine minutes on two threads.
 
 Credit link
 -----------
@@ -222,12 +231,11 @@ To complete within the limit, ``alloc_three`` is cut to one entry per input VC, 
 per run and older streams at outputs 0 and 1 (``OLDER`` = 3). Every packet is then a single
 flit, so bodies, bindings, ownership and the body hint are not exercised there (``alloc`` and
 ``alloc_two`` check them), and no VC holds a second packet behind its front. Runs in which older
-streams take all three outputs are left out. The outputs are interchangeable in this
-configuration and packets go to any VC, so the choice of outputs 0 and 1 loses nothing else. The
-larger forms, with the bounded-wait error taken out, do not fit in the limit. Two entries per VC
-with three packets, and one entry with four packets, each passed 1.6 million states before the
-run was stopped, and one entry with three packets and older streams at all three outputs took
-over six minutes for 853,892 states.
+streams take all three outputs are checked by ``alloc_three_all``. The outputs are
+interchangeable in this configuration and packets go to any VC, so the choice of outputs 0 and 1
+loses nothing else. Larger forms do not fit in the limit: before the present pass-over set, two
+entries per VC with three packets, and one entry with four packets, each passed 1.6 million
+states before the run was stopped.
 
 ``alloc_three_steady`` has the same cut, with steady older streams in place of the free choice.
 From a cycle that is a free choice on, such streams take every output in ``OLDER_STEADY``
@@ -297,16 +305,18 @@ Rules of the allocation pipeline
    cycle to select the request that is arbitrated in the cycle after.
 #. A head that is also a tail takes no ownership and writes no binding. It still moves the
    rotation pointer past the VC it was given.
-#. An output is idle for at most 2k consecutive cycles while one port that is granted nothing
-   in those cycles holds a grantable front flit for it, where k is the number of outputs, two or
-   more, that refuse the port in those cycles: four cycles with two refused outputs, and two more
-   for each further one. From a loss until its next grant the port's set only grows, so each
-   refused output costs one loss of two cycles, and the replays that find no fresh VC take the
-   refused outputs in the order of their last refusal, so an output that refused the port before
-   it fell idle is tried again after at most k - 1 other losses. The model checks the bound of
+#. An output is idle for at most four consecutive cycles while one port that is granted nothing
+   in those cycles holds a grantable front flit for it, as long as fewer than three outputs have
+   refused that port since its last grant. With k such outputs, the waiting one included when it
+   is one of them, the bound is 2k cycles. From a loss until its next grant the port's set only
+   grows, so each refused output costs one loss of two cycles, and the replays that find no fresh
+   VC take the refused outputs in the order of their last refusal, so an output that refused the
+   port is tried again after at most k - 1 losses at other outputs. The model checks the bound of
    four for any port ungranted in each cycle, at its own size. ``alloc``, ``alloc_two``,
-   ``alloc_three`` and ``alloc_three_steady`` hold it and ``alloc_two`` fails with a bound of
-   three. The RTL has no assertion of this bound.
+   ``alloc_three`` and ``alloc_three_steady``, where at most two outputs can refuse the port,
+   hold it, and ``alloc_two`` fails with a bound of three. ``alloc_three_all``, where all three
+   outputs can refuse it, holds a bound of five and fails with four. The RTL has no assertion of
+   this bound.
 
 Counterexamples
 ~~~~~~~~~~~~~~~

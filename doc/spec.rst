@@ -376,12 +376,12 @@ which undoes the requests of c and c+1, and selects again in the same cycle.
 A refused output must not hold up the port's other VCs, so each port keeps a pass-over set of
 outputs. A loss adds the lost request's output to it, and every selection, the replay after the
 loss included, passes over the VCs whose front flit goes to an output in the set, as long as
-another VC is eligible. From a loss until the port's next grant the set only grows. A replay that
-finds only passed-over VCs eligible passes over the lost request's output alone, selects the
-oldest of the other eligible VCs (or the lost output's own VC when there is no other), and empties
-the set. The refused outputs are thus tried in turn, once in each round of losses, and a port
-with nothing else to send keeps requesting them. A selection without a loss that finds only
-passed-over VCs eligible takes the oldest of them.
+another VC is eligible. From a loss until the port's next grant the set only grows. Each port
+also ranks the outputs by their last refusal (``turn_rank``), and a replay that finds only
+passed-over VCs eligible takes the VC whose output refused the port longest ago, the lost
+request's output last and the VCs of one output by age. The refused outputs are thus tried in
+turn, and a port with nothing else to send keeps requesting them. A selection without a loss that
+finds only passed-over VCs eligible takes the oldest of them.
 
 Once the port has been granted, outputs leave the set as they fall idle. The allocator registers
 for each output whether it granted nothing in the cycle (``hint_idle``, one copy per row like
@@ -390,10 +390,12 @@ port has lost a request since its last grant. The set is also cleared 16 cycles 
 after the last loss, so a refused output that stays busy is tried again at the latest 17 cycles
 after the port's last loss.
 
-A port learns each refused output by a loss, two cycles each. While it is granted nothing, an
-idle output for which it holds a grantable front flit therefore waits at most 2k cycles, where k
-is the number of other outputs for which it holds eligible front flits and which refuse it:
-four cycles with two such outputs, six with three. The flits of a VC cannot overtake one another.
+A port learns each refused output by a loss, two cycles each, and tries an output that refused
+it again after at most k - 1 losses at other outputs, k being the number of outputs that have
+refused it since its last grant. While a port is granted nothing, an idle output for which it
+holds a grantable front flit therefore waits at most 2k cycles, and at most four while k is
+below three: four cycles with two refused outputs, six with three, the waiting output counted
+when it is one of them. The flits of a VC cannot overtake one another.
 
 Arbitration
 -----------

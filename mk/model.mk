@@ -1,7 +1,7 @@
 MODEL_SRC := model/murphi
 MODEL_DIR := build/model
 MODEL_THREADS := 2
-MODEL_TIME := 600
+MODEL_TIME := 1200
 
 # name | model | constant edits | expected result ("pass" or the error it must report)
 MODEL_RUNS := \

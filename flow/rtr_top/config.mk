@@ -185,8 +185,11 @@ export ECO_SLVT_LIMIT = 32
 # bars them from synthesis and repair (the scan insertion places them).
 export ECO_FLOP_CELLS = SDFH*
 # A pin that the path list names for its transition is aimed this many ps under the limit beyond
-# the list's excess, since sign-off's extraction reads transitions above this timing's.
-export ECO_SLEW_ROOM = 16
+# the list's excess, since sign-off's extraction reads transitions above this timing's. The one
+# pin listed, a NIC input whose port buffer is kept from the setup changes, is read alike by
+# both, and with 16 ps its aim lay below any twin's reach, so that the stage added a buffer
+# beside the driver and lost 8 ps of setup (top-eco-28).
+export ECO_SLEW_ROOM = 6
 # A listed net that sizing its driver leaves over its aim gets a buffer beside the driver for
 # each group of its listed pins, pins within this many um grouped.
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_R

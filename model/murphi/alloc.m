@@ -634,11 +634,6 @@ begin
       unserved[p] := true;
     elsif granted then
       unserved[p] := false;
-    for o: out_t do
-      for j: out_t do
-        before[p][o][j] := o > j;
-      endfor;
-    endfor;
     endif;
 
     if best = NI then
