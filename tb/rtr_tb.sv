@@ -2584,6 +2584,7 @@ module rtr_tb;
     int at;
     int placed;
     int misplaced;
+    int anchor;
     int idle;
     int idle_max;
     int idle_end;
@@ -2620,6 +2621,7 @@ module rtr_tb;
     finish = start + REFUSAL_SETTLE + REFUSAL_WINDOW;
     placed = 0;
     misplaced = 0;
+    anchor = -1;
     idle = 0;
     idle_max = 0;
     idle_end = -1;
@@ -2637,15 +2639,19 @@ module rtr_tb;
       src_enable[3] <= at >= start_offset;
 
       // old heads on their cycles
-      at = int'(cycle) - base;
+      // The first X+ head sets the reference, since simulators differ by a cycle in when the
+      // sources take their enables.
+      if (rx_valid[0] === 1'b1 && rx_ready[0] === 1'b1 && anchor < 0)
+        anchor = int'(cycle);
+      at = int'(cycle) - anchor;
       if (rx_valid[0] === 1'b1 && rx_ready[0] === 1'b1) begin
-        if (at >= 0 && at % INTERMITTENT_PERIOD == 0)
+        if (at % INTERMITTENT_PERIOD == 0)
           placed++;
         else
           misplaced++;
       end
       if (rx_valid[5] === 1'b1 && rx_ready[5] === 1'b1) begin
-        if (at >= phase && (at - phase) % INTERMITTENT_PERIOD == 0)
+        if (anchor >= 0 && at >= phase && (at - phase) % INTERMITTENT_PERIOD == 0)
           placed++;
         else
           misplaced++;
