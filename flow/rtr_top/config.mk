@@ -169,7 +169,10 @@ export GDS_ALLOW_EMPTY = netpll|fakeregfile_128x64
 # the functional mode as sign-off times it, with scan_en held low
 export ECO_SDC = $(SDC_FILE) $(TOP_PROJECT)/constraints/rtr_top.func_mode.sdc
 export ECO_SHIFT_SDC = $(TOP_PROJECT)/constraints/rtr_top.shift.sdc
-export ECO_SETUP_MARGIN = 3
+# A hold buffer stays only where this timing keeps the setup margin with it. On the NIC inputs
+# it read setup 5.6 to 7.3 ps better than sign-off (hold buffers on tx_credit[6] left 4.7 and
+# 7.1 ps here, -0.9 and -0.3 ps there, top-eco-33 and top-eco-34), so the margin is 9 ps.
+export ECO_SETUP_MARGIN = 9
 export ECO_HOLD_MARGIN = 4
 # A hold buffer goes only where the slow corner keeps this much setup slack at the end. The
 # SLVT buffer gives the most delay at the fast corner for its delay at the slow one.
@@ -185,10 +188,9 @@ export ECO_SLVT_LIMIT = 32
 # bars them from synthesis and repair (the scan insertion places them).
 export ECO_FLOP_CELLS = SDFH*
 # A pin that the path list names for its transition is aimed this many ps under the limit beyond
-# the list's excess, since sign-off's extraction reads transitions above this timing's. The one
-# pin listed, a NIC input whose port buffer is kept from the setup changes, is read alike by
-# both, and with 16 ps its aim lay below any twin's reach, so that the stage added a buffer
-# beside the driver and lost 8 ps of setup (top-eco-28).
+# the list's excess, since sign-off's extraction reads transitions above this timing's. With
+# 16 ps the aim of a NIC input listed to size its port buffer lay below any twin's reach, so the
+# stage added a buffer beside the driver and lost 8 ps of setup (top-eco-28).
 export ECO_SLEW_ROOM = 6
 # A listed net that sizing its driver leaves over its aim gets a buffer beside the driver for
 # each group of its listed pins, pins within this many um grouped.
