@@ -296,12 +296,15 @@ Review of the pass-over turns
 =============================
 
 The change that keeps a port's pass-over set from a loss until its next grant and takes the
-refused outputs in turn (specification, VC selection) was reviewed in the same way after it was
-built. The review worked cases through the RTL cycle by cycle and ran a monitor of rule 7 of the
-protocol model on every bench run and on 200 stress rounds of its own: two to four older
-streams with periods of 4, 6, 8 and 10 cycles at any phase, packets of one to six flits, a
-waiting port on any port with three to six VCs and staggered ages, and outputs limited by credit
-with the partner stalling 30 to 80% of the time.
+refused outputs in turn (specification, VC selection) was reviewed in the same way, in two
+forms. In the first, a replay that found no VC outside the set took the oldest VC for another
+output and emptied the set; the review of that form gave T1, and the form built takes the
+outputs in the order of their refusals instead. Both reviews worked cases through the RTL cycle
+by cycle and ran a monitor of rule 7 of the protocol model on every bench run and on stress
+cases of their own: two to five older streams with periods of 2 to 10 cycles at every phase,
+packets of one to six flits, a waiting port on any port with two to six VCs and staggered ages,
+outputs limited by credit with the partner stalling 30 to 80% of the time, and NIC0 throttled in
+5 to 45% of cycles.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +316,18 @@ with the partner stalling 30 to 80% of the time.
      - fix
      - covered by
    * - T1
+     - First form: Y- holds Y+, X- and Z+ heads, older streams take Y+ and X- in every cycle, and
+       Z+ is out of credit until cycle 62. The replay of cycle 67 finds Y+ and X- in the set and
+       Z+'s head hint still low, takes X- and empties the set, so the replay of cycle 69 takes the
+       older Y+ head again ahead of Z+, which is granted in cycle 72 after five idle cycles
+       against the bound of four. With three refused outputs Z+ stood idle for 7 cycles, and for
+       9 in random older traffic; the model with older streams at all three outputs failed at
+       bounds of 6 to 8.
+     - serious
+     - The set is kept on every loss, and a replay with nothing fresh takes the ready VC whose
+       output refused the port longest ago, from a rank of the outputs by their last refusal.
+     - ``make model`` (``alloc_three_all``, ``alloc_three_no_turns``), passover run
+   * - T2
      - The bound was stated with k counting only the outputs that refused the port within the
        idle run. NIC0 was refused at output 5, which then looked idle in the cycle of its dropped
        request, and at outputs 7 and 1 two and four cycles later; output 5 stood idle for five
@@ -324,14 +339,14 @@ with the partner stalling 30 to 80% of the time.
        fewer than three outputs have refused the port, and 2k with k of them.
      - ``make model`` (``alloc_three_all`` holds five cycles with three outputs and fails with
        four)
-   * - T2
+   * - T3
      - The allocation model restored its order of refusals on every grant, which the RTL does
        not. In 95 of 858 replays without a fresh VC in the workload run the model's order would
        have chosen another output than the RTL.
      - minor
      - The model keeps the order across grants, as the RTL and rule 4 do.
      - ``make model``
-   * - T3
+   * - T4
      - The model's table lacked the figures of ``alloc_three`` and the rows of
        ``alloc_three_all``, and the specification still described a replay that empties the set.
      - minor

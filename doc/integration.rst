@@ -10,9 +10,9 @@ registers are specified in the interface document, and the floorplan and clockin
 the specification.
 
 Figures measured on a layout name the run that made them. The layouts that are handed over are
-the top of ``top-eco-24`` (the ECO of ``top-route-34``, with the AXI divider out of its scan chain
-and the supply grid drawn again with its reinforcement) and the partition of ``port-eco-2`` (the
-ECO of ``port-route-9``); their hand-off passes its checks (``handoff-5``). Figures named
+the top of ``top-eco-35`` (the ECO of ``top-route-36``, with the AXI divider out of its scan chain
+and the supply grid drawn again with its reinforcement) and the partition of ``port-eco-3`` (the
+ECO of ``port-route-11``); their hand-off passes its checks (``handoff-6``). Figures named
 ``checks-8``, ``handoff-4``, ``ci-trial-3``,
 ``clean-signoff-3`` and ``grid-try-2`` were read on the layouts before the mends at the ports
 (``top-eco-9`` and ``port-route-5``), whose partition had no hold queue, and are kept until these
@@ -157,7 +157,7 @@ this grid on the routed layout. The drop figures below assume these sites and pa
 so the chip's bump plan must keep them, and it must keep VDDA on its own two bumps, separate from
 VDD. The limit of 2% on VDDA allows about 1.3 ohm from the bumps to the PLL's pins.
 
-A partition takes 68.7 mW, its six SRAMs taken at 1.5 mW each (``port-signoff-9``). The PLL is taken
+A partition takes 69.0 mW, its six SRAMs taken at 1.5 mW each (``port-signoff-12``). The PLL is taken
 as 6 mW. The power of the whole routed top has not been recorded.
 
 Keep-outs and layers
@@ -465,7 +465,8 @@ They rest on the logic activity of the sustained workload and on the 1.5 mW take
      -
      - 1.23% (8.6 mV at the PLL)
      - ``clean-signoff-3``, ``top-ir-1``
-   * - VDD and VSS, reinforced grid, each partition at its run's 68.7 mW, ``top-eco-24``
+   * - VDD and VSS, reinforced grid, each partition at its run's 68.7 mW, ``top-eco-24``, the
+       layout before the pass-over turns
      - 1% partition, 2% top
      - 0.59%
      - 1.54% (10.8 mV at ``u_port_xn``) and 1.59% (11.2 mV at ``u_port_xp``)
@@ -555,8 +556,12 @@ cross, and the PLL's M9 pins for ``VDDA`` and ``VSS``.
 Open items
 ==========
 
-Both levels pass sign-off (``port-signoff-9``, ``top-signoff-5``). The items below stand open in
-the project's list of misses.
+Neither level is signed off on the layouts handed over. The partition's whole run
+(``port-signoff-12``) fails on its mutant count (25 of 30 caught against 85%) and on a
+gate-level compile killed for memory, and the top's whole run on ``top-eco-35`` has not been
+completed (``top-signoff-8`` was stopped). Sign-off's timing of both levels passes
+(``port-slack-6``, ``top-slack-41``), and so does the hand-off (``handoff-6``). The items below
+stand open in the project's list of misses.
 
 .. list-table::
    :header-rows: 1
@@ -566,11 +571,13 @@ the project's list of misses.
      - figure
      - run
    * - flat timing across both levels, which sign-off does not judge
-     - setup -1.7 ps on one crossbar end into the X- partition (``u_port_xn/xi_flit[79]``); hold
-       +7.6 ps
-     - ``checks-11``
+     - setup -5.5 ps on crossbar ends into the partitions' input registers; hold +7.2 ps
+     - ``checks-12``
+   * - clock insertion delay of the top
+     - 664.8 ps at ``u_regs.node_core[11]`` against 650 ps; 610.7 ps in the mean
+     - ``checks-12``
    * - the partition's floorplan targets
-     - 71.1% of the core placed, against the 62% start
+     - 72.3% of the core placed, against the 62% start
      - ``signoff/pending``
 
 The following are not misses of a check but are still open for the integrator:

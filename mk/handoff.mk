@@ -40,8 +40,9 @@ $(top_views_dir)/rtr_top.lef $(top_views_dir)/rtr_top.v: $(top_views_dir)/rtr_to
 # where a session gave no verdict. The hand-off's reports list HANDOFF_PATH_COUNT paths a
 # group, in a folder of their own, so that the paths from the spine's registers into the
 # partitions, which the check compares with the views, stand among them behind the crossbar's.
+# On top-eco-35 the worst 300 and 1,000 setup paths into the partitions were all crossbar paths.
 HANDOFF_CHECK_BUILD := build/checks_handoff
-HANDOFF_PATH_COUNT := 300
+HANDOFF_PATH_COUNT := 2000
 flat_timing_reports := $(foreach corner,slow fast,$(foreach mode,func shift,\
   $(HANDOFF_CHECK_BUILD)/flat-timing/$(corner)_$(mode).rpt $(HANDOFF_CHECK_BUILD)/flat-timing/$(corner)_$(mode).log))
 

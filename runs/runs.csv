@@ -140,3 +140,29 @@ top-eco-25,rtr_top,"ECO with the list corrected by top-eco-24's flat timing and 
 checks-11,both,"make -k checks on top-eco-24 and port-eco-2 (2 min): insertion 647.3 ps max, 602.8 ps mean over 67,522 sinks; port-register skew 34.2 ps SS, 59.8 ps FF; flat timing FAILS setup -1.7 ps (slow func, u_port_xn/xi_flit[79], the only end), hold +7.6 ps; scan shift of every chain, X-propagation, Vt mix and feed points pass",-1.7,-1.7,7.6,,,,,top_flat_eco.rst
 top-signoff-5,rtr_top,"whole sign-off of top-eco-24 at -j 4 with --record, alone, after port-signoff-9 in the same tree (140 min): SIGNOFF PASS, 29 checks, levels among them; setup +2.4 ps, hold +3.5 ps; drop VDD 1.54%, VSS 1.59%, VDDA 1.23% at 606.8 mW; mutants 28 of 30, control 16 of 20 (2 equivalent), six survivors",2.4,,3.5,,0,6741.2,30931,top_flat_eco.rst
 handoff-5,both,"make handoff (with the hand-off check) on top-eco-24 and port-eco-2, its flat timing at 300 paths a group: every view present and every check passes; ten boundary paths through the partition's views agree with flat timing within 2 ps; flat timing in the hand-off -1.7 ps setup (slow func), +7.6 ps hold (fast func); the damaged copy fails as planted. handoff-4's flat reports of 20 paths a group held no path from a spine register into a partition on this layout, so the check had none to compare",-1.7,,7.6,,,,,top_flat_eco.rst
+port-route-10,rtr_port,first form of the turn order (order of refusals decoded from a matrix of output pairs through each VC's output): setup -121.8 ps before its ECO against -28.4 ps for the netlist before the change; stopped,-121.8,-57682.2,,,,,,pass_turns.rst
+port-route-11,rtr_port,the turn arbiter on registers; setup -22.7 ps before its ECO in the ECO's own timing,-22.7,-3390.8,17.2,,,,,pass_turns.rst
+port-eco-3,rtr_port,"ECO of port-route-11 with the kept list of port-eco-2; 45,840 cells, 76.5%, SLVT 16.8%, routing clean; sign-off's slack passes (port-slack-6)",,,,,0,6787.5,45840,pass_turns.rst
+port-slack-6,rtr_port,"sign-off's slack of port-eco-3: setup +1.3 ps, hold +7.3 ps at every corner",1.3,,7.3,,,,,pass_turns.rst
+port-signoff-10,rtr_port,"whole sign-off of port-eco-3 at -j 4 with --record (90 min, beside the top's ECO runs): SIGNOFF FAIL, bench, coverage, mutants and gatesim on the passover run alone, whose intermittent_refused cases judged every older head a cycle off in sign-off's simulator; the other 24 checks pass",1.3,,7.3,,0,6724.9,32910,pass_turns.rst
+model-1,both,"make model on commit 22321f4 (about 16 min on two threads): all 18 configurations give their expected result; alloc_three 322,234 states, alloc_three_all 1,266,796 states (bound 5) in 524 s",,,,,,,,pass_turns.rst
+top-route-35,rtr_top,"the top on port-eco-3 from the netlist synthesized against port-eco-2's views; before its ECO setup -28.4 ps (slow), hold -32.0 ps (fast shift, the ECO's own view)",-28.4,-201.5,,,,,,pass_turns.rst
+top-eco-26,rtr_top,"ECO of top-route-35 with no listed end: 51 setup changes, 341 hold buffers; flat setup -0.9 ps; sign-off's slack setup -0.4 ps at nic0_rx_flit[5], hold +1.3 ps (top-slack-33)",-0.4,,1.3,,0,,,pass_turns.rst
+top-eco-27,rtr_top,"ECO with the ends of top-slack-33 and the flat func ends under 3 ps (3 setup, 102 hold): 53 setup changes, 402 hold buffers; flat +3.3 ps setup, +5.9 ps hold; sign-off's slack the same -0.4 ps (top-slack-34)",-0.4,,,,0,,,pass_turns.rst
+top-eco-28,rtr_top,list corrected by top-slack-34 with a transition row on u_port_nic0/rx_flit[5] (aim 16 ps under the limit): its buffer sized and a second one beside it; the ECO's reading -5.6 ps; not judged further,,,,,0,,,pass_turns.rst
+top-eco-29,rtr_top,"the same list with a transition room of 6 ps: the input buffer becomes BUFx6f (SLVT); sign-off's slack +2.9 ps setup, +1.4 ps hold (top-slack-35); flat +3.3 ps, +5.9 ps; superseded, since a clean build synthesizes the top against port-eco-3's views",2.9,,1.4,,0,7171.5,,pass_turns.rst
+top-route-36,rtr_top,"the top synthesized again against port-eco-3's views (30,930 cells), as a clean build makes it; before its ECO setup -51.7 ps (slow), hold -49.1 ps (fast shift, the ECO's own view)",-51.7,-4413.1,-49.1,,,,,pass_turns.rst
+top-eco-30,rtr_top,"ECO of top-route-36 with no listed end: 328 setup changes, 1,344 hold buffers; flat setup -14.8 ps; sign-off's slack setup -5.1 ps at 4 crossbar ends, hold -1.2 ps, 15 AXI read data outputs short of hold in shift (top-slack-36)",-5.1,-8.3,-8.2,,0,,,pass_turns.rst
+top-eco-31,rtr_top,"ECO with the ends of top-slack-36 and the flat func ends of top-eco-30 (199 setup, 23 hold): flat -13.5 ps; sign-off's slack setup -2.5 ps at two crossbar ends, hold passes (top-slack-37)",-2.5,-3.1,1.1,,0,,,pass_turns.rst
+top-eco-32,rtr_top,"list corrected by top-slack-37 and flat timing (229, 48): flat -8.5 ps; sign-off's slack setup -1.1 ps at nic0_tx_credit[6], where an ECO hold buffer drives the wire to the partition (top-slack-38)",-1.1,-1.1,,,0,,,pass_turns.rst
+top-eco-33,rtr_top,"list corrected again (236, 48): flat -9.3 ps; sign-off's slack setup -0.9 ps at nic0_tx_credit[6] (top-slack-39)",-0.9,-0.9,,,0,,,pass_turns.rst
+top-eco-34,rtr_top,"list corrected again (240, 48), ECO setup margin 7 ps so that a hold buffer leaving less goes: NIC0's goes; flat -6.2 ps; sign-off's slack setup -0.3 ps at nic1_tx_credit[6], hold +3.0 ps (top-slack-40)",-0.3,-0.3,3.0,,0,,,pass_turns.rst
+top-eco-35,rtr_top,"list corrected again (249, 48), ECO setup margin 9 ps: 589 setup changes, 1,482 hold buffers, SLVT 22.3%, routing clean; flat setup -5.5 ps; sign-off's slack passes, +0.2 ps setup, +1.2 ps hold (top-slack-41)",0.2,,1.2,,0,,,pass_turns.rst
+proof-3,rtr_port,"make proof on commit 8b15b6a with the miter's idle hint and old-record bits connected: the prove task fails in induction (unknown), its helpers not holding the pass-over set, hold counter, loss flag and turn ranks; reach and any_write give their expected verdicts; the same task failed at commit 4296d5c with those inputs left unconnected",,,,,,,,pass_turns.rst
+port-signoff-11,rtr_port,"whole sign-off of port-eco-3 at -j 4 with --record on commit 92ea5f2: the passover run passes, 26 checks pass, but the gate-level compile of the synthesized netlist was killed for memory beside the top's whole run (top-signoff-6), and the run was stopped",1.3,,7.3,,0,,32910,pass_turns.rst
+top-signoff-6,rtr_top,"whole sign-off of top-eco-35 at -j 4 with --record, started beside port-signoff-11: its coverage compile was killed for memory at 723 s, and the run was stopped",,,,,,,,pass_turns.rst
+checks-12,both,"make -k checks on top-eco-35 and port-eco-3 (4 min): clock insertion FAILS, 664.8 ps max at u_regs.node_core[11] against 650 ps, 610.7 ps mean over 67,722 sinks; port-register skew 47.4 ps SS, 63.3 ps FF; flat timing FAILS setup -5.5 ps (slow func), hold +7.2 ps (fast func); scan shift of every chain, X-propagation, Vt mix (17.6% and 22.3% SLVT) and feed points pass",-5.5,-17.0,7.2,,,,,pass_turns.rst
+handoff-6,both,"make handoff on top-eco-35 and port-eco-3 at 2,000 paths a group: every view present and every check passes; 12 boundary paths through the partition's views agree with flat timing within 10 ps; at 300 and 1,000 paths the setup paths into the partitions held no path from a spine register to compare",-5.5,,7.2,,,,,pass_turns.rst
+top-signoff-7,rtr_top,"whole sign-off of top-eco-35 at -j 4 with --record, started 46 minutes after port-signoff-12: its switching-activity compile was killed for memory beside the partition's gate-level compile at 14 min, and the run was stopped",,,,,,,,pass_turns.rst
+port-signoff-12,rtr_port,"whole sign-off of port-eco-3 at -j 4 with --record on commit 92ea5f2 (87 min): SIGNOFF FAIL, 26 checks pass; mutants 25 of 30 (at least 85%), three survivors in the turn logic; gatesim's compile of the synthesized netlist killed for memory beside top-signoff-7; setup +1.3 ps, hold +7.3 ps, 69.0 mW, drop 0.56%",1.3,,7.3,,0,6724.9,32910,pass_turns.rst
+top-signoff-8,rtr_top,"whole sign-off of top-eco-35 at -j 4 with --record, started after the partition's compiles: stopped before its end, since its levels check needs a passing run of the partition; lock, placement, size, structure, design, grid and equivalence had passed",,,,,,,,pass_turns.rst

@@ -37,7 +37,8 @@ FLOW_LANE = [
     ("route_top", "make final-top", ["place_top"]),
     ("layout_top", "make ci-layout-top", ["route_top"]),
     ("lec_final_top", "make lec-final-top", ["route_top"]),
-    ("flow_checks", "make -k clock-insertion port-skew scan-shift vt-mix-final-port vt-mix-final-top power-sources", ["route_top"]),
+    ("flow_checks", "make -k port-skew scan-shift vt-mix-final-port vt-mix-final-top power-sources", ["route_top"]),
+    ("clock_insertion", "make clock-insertion", ["route_top"]),
     ("flat_timing", "make flat-timing", ["route_top"]),
     ("checks_cases", "make -k checks-cases", ["route_top"]),
 ]

@@ -5,6 +5,7 @@ module late_valid_miter
   input logic                       rst_n,
   input logic                       throttle,
   input logic [2*NUM_PORTS-1:0]     hint_head,
+  input logic [NUM_PORTS-1:0]       hint_idle,
   input logic [NUM_VC-1:0]          hint_body,
   input logic                       gnt_valid,
   input logic                       wr_valid,
@@ -17,7 +18,9 @@ module late_valid_miter
   input logic [NUM_VC*SLOT_W-1:0]   spec_slot,
   input logic [NUM_VC*SLOT_W-1:0]   comm_slot,
   input logic [NUM_VC*REC_BITS-1:0] spec_rec,
-  input logic [NUM_VC*REC_BITS-1:0] comm_rec
+  input logic [NUM_VC*REC_BITS-1:0] comm_rec,
+  input logic [NUM_VC-1:0]          spec_old,
+  input logic [NUM_VC-1:0]          comm_old
 );
 
   // record pointers as the buffer keeps them, and open packets as the receive stage writes them
@@ -58,12 +61,12 @@ module late_valid_miter
 
   // the design and the mutant on the same inputs
   `define VCSEL_PORTS(p) \
-    .clk (clk), .rst_n (rst_n), .throttle (throttle), .hint_head (hint_head), \
+    .clk (clk), .rst_n (rst_n), .throttle (throttle), .hint_head (hint_head), .hint_idle (hint_idle), \
     .hint_body (hint_body), .gnt_valid (gnt_valid), .wr_valid (wr_valid), .wr_vc (wr_vc), \
     .rec_we (rec_we), .rec_out (rec_out), .rec_class (rec_class), .rec_birth (rec_birth), \
     .rec_wp (rec_wp), .spec_rp (p``_spec_rp), .comm_rp (p``_comm_rp), .spec_slot (spec_slot), \
     .comm_slot (comm_slot), .spec_hp (p``_spec_hp), .comm_hp (p``_comm_hp), .spec_rec (spec_rec), \
-    .comm_rec (comm_rec), .cycle (p``_cycle), .req_valid (p``_req_valid), .req_out (p``_req_out), \
+    .comm_rec (comm_rec), .spec_old (spec_old), .comm_old (comm_old), .cycle (p``_cycle), .req_valid (p``_req_valid), .req_out (p``_req_out), \
     .req_vc (p``_req_vc), .req_head (p``_req_head), .req_tail (p``_req_tail), \
     .req_class (p``_req_class), .req_age (p``_req_age), .rd_en (p``_rd_en), \
     .rd_addr (p``_rd_addr), .grant_vc (p``_grant_vc), .grant_entry (p``_grant_entry), \
