@@ -2710,6 +2710,145 @@ module rtr_tb;
     wait_quiet(3000);
   endtask
 
+  // X+ holds an old head for Z+ on VC 0 and a young stream for X- on VC 1, which X- takes in
+  // every cycle. An older Y- packet holds Z+ when the head arrives, so the head loses and Z+
+  // joins the X+ pass-over set. X+ is granted at X- after that loss, so once the Y- tail has
+  // left, Z+ is idle and must carry the X+ head within IDLE_LEAVES_BOUND cycles of that tail,
+  // two more than the simulator gives. The variants move the tail over the 17 cycles after
+  // which a refused output that stays busy is tried again.
+  localparam int IDLE_LEAVES_LENGTH = 30;
+  localparam int IDLE_LEAVES_VARIANTS = 17;
+  localparam int IDLE_LEAVES_BOUND = 7;
+
+  task automatic idle_leaves_case(string name, int length);
+    int stream_seq;
+    int young_seq;
+    int head_seq;
+    int tail_at;
+    int head_at;
+    int young_after;
+    trace_t item;
+    string verdict;
+    wait_quiet(600);
+    trace.delete();
+    verdict = "";
+    stream_seq = push_packet(3, 0, xyz(3, 3, 4), 1'b0, 65000, length);
+    cycles(8);
+    young_seq = push_packet(0, 1, xyz(2, 3, 3), 1'b0, 100, length + 24);
+    head_seq = push_packet(0, 0, xyz(3, 3, 4), 1'b0, 50000, 4);
+    wait_quiet(400);
+
+    tail_at = -1;
+    head_at = -1;
+    foreach (trace[k]) begin
+      item = trace[k];
+      if (item.out == 4 && item.port == 3 && int'(item.seq) == stream_seq && item.tail)
+        tail_at = int'(item.when);
+      if (item.out == 4 && item.port == 0 && item.vc == 0 && int'(item.seq) == head_seq && item.head)
+        head_at = int'(item.when);
+    end
+    young_after = 0;
+    foreach (trace[k])
+      if (trace[k].out == 1 && trace[k].port == 0 && int'(trace[k].seq) == young_seq
+          && tail_at >= 0 && int'(trace[k].when) > tail_at)
+        young_after++;
+
+    if (tail_at < 0 || head_at < 0)
+      verdict = " the Y- packet or the X+ head did not leave on Z+";
+    else if (head_at < tail_at)
+      verdict = $sformatf(" the X+ head left on Z+ at cycle %0d, before the older Y- tail at %0d", head_at, tail_at);
+    else if (young_after == 0)
+      verdict = " the X+ stream for X- had ended before the Y- tail";
+    else if (head_at - tail_at > IDLE_LEAVES_BOUND)
+      verdict = $sformatf(" the X+ head left on Z+ %0d cycles after the Y- tail, at most %0d allowed",
+                          head_at - tail_at, IDLE_LEAVES_BOUND);
+    if (verdict == "")
+      $display("case %s: PASS X+ head on Z+ %0d cycles after the Y- tail", name, head_at - tail_at);
+    else begin
+      $display("case %s: FAIL%s", name, verdict);
+      fail($sformatf("case %s:%s", name, verdict));
+    end
+  endtask
+
+  // X+ holds heads for Z+ on VCs 1 and 2, their ages apart by the given difference (VC 1 less
+  // VC 2), while an older Y- packet holds Z+. Every X+ request loses, and each replay finds
+  // only these passed-over VCs. Once the Y- tail has left, the older head, or VC 1 on a tie,
+  // must be the first X+ head on Z+, and both packets must arrive whole. With one refused
+  // output an idle output waits at most two cycles, so that head must follow the tail within
+  // three. The variants move the tail over eight cycles of the ages.
+  localparam int TURN_AGE_LENGTH = 24;
+  localparam int TURN_AGE_VARIANTS = 8;
+  localparam int TURN_AGE_BOUND = 3;
+  localparam int TURN_AGE_LOW = 1;
+  localparam int TURN_AGE_HIGH = 2;
+  localparam int TURN_AGE_DIFFERENCES [4] = '{-3, -1, 0, 2};
+
+  task automatic turn_age_case(string name, int length, int difference);
+    int stream_seq;
+    int vcs [2] = '{TURN_AGE_LOW, TURN_AGE_HIGH};
+    int ages [2];
+    int birth [2];
+    int older;
+    int tail_at;
+    int head_at;
+    int head_vc;
+    logic low_first;
+    trace_t item;
+    string verdict;
+    wait_quiet(600);
+    trace.delete();
+    verdict = "";
+    stream_seq = push_packet(3, 0, xyz(3, 3, 4), 1'b0, 65000, length);
+    cycles(6);
+
+    // the source offers the two heads one cycle apart, in its rotation over the VCs
+    low_first = (TURN_AGE_LOW - source_next_vc(0) + NUM_VC) % NUM_VC
+                < (TURN_AGE_HIGH - source_next_vc(0) + NUM_VC) % NUM_VC;
+    ages[1] = 1000;
+    ages[0] = ages[1] + difference + (low_first ? -1 : 1);
+    src_enable[0] = 1'b0;
+    for (int k = 0; k < 2; k++)
+      void'(push_packet(0, vcs[k], xyz(3, 3, 4), 1'b0, ages[k], 3));
+    @(posedge clk);
+    src_enable[0] <= 1'b1;
+    cycles(8);
+    for (int k = 0; k < 2; k++)
+      birth[k] = int'(in_head[0][vcs[k]].t_in) - ages[k];
+    wait_quiet(400);
+
+    tail_at = -1;
+    head_at = -1;
+    head_vc = -1;
+    foreach (trace[k]) begin
+      item = trace[k];
+      if (item.out == 4 && item.port == 3 && int'(item.seq) == stream_seq && item.tail)
+        tail_at = int'(item.when);
+      if (item.out == 4 && item.port == 0 && item.head && head_at < 0) begin
+        head_at = int'(item.when);
+        head_vc = int'(item.vc);
+      end
+    end
+    older = (difference >= 0) ? TURN_AGE_LOW : TURN_AGE_HIGH;
+
+    if (birth[1] - birth[0] != difference)
+      verdict = $sformatf(" bench: the X+ heads differ in age by %0d, not %0d", birth[1] - birth[0], difference);
+    else if (tail_at < 0 || head_at < 0)
+      verdict = " the Y- packet or the X+ heads did not leave on Z+";
+    else if (head_at < tail_at)
+      verdict = $sformatf(" an X+ head left on Z+ at cycle %0d, before the older Y- tail at %0d", head_at, tail_at);
+    else if (head_vc != older)
+      verdict = $sformatf(" the first X+ head on Z+ came from VC %0d, the older head is on VC %0d", head_vc, older);
+    else if (head_at - tail_at > TURN_AGE_BOUND)
+      verdict = $sformatf(" the first X+ head left on Z+ %0d cycles after the Y- tail, at most %0d allowed",
+                          head_at - tail_at, TURN_AGE_BOUND);
+    if (verdict == "")
+      $display("case %s: PASS X+ VC %0d head on Z+ %0d cycles after the Y- tail", name, head_vc, head_at - tail_at);
+    else begin
+      $display("case %s: FAIL%s", name, verdict);
+      fail($sformatf("case %s:%s", name, verdict));
+    end
+  endtask
+
   task automatic run_passover();
     trace_t item;
     int stream_tail;
@@ -2792,6 +2931,12 @@ module rtr_tb;
     intermittent_refusals_case("intermittent_phase_0", 24, 0);
     intermittent_refusals_case("intermittent_phase_1", 24, 1);
     intermittent_refusals_case("intermittent_phase_3", 24, 3);
+    for (int k = 0; k < IDLE_LEAVES_VARIANTS; k++)
+      idle_leaves_case($sformatf("idle_leaves_%0d", IDLE_LEAVES_LENGTH + k), IDLE_LEAVES_LENGTH + k);
+    foreach (TURN_AGE_DIFFERENCES[d])
+      for (int k = 0; k < TURN_AGE_VARIANTS; k++)
+        turn_age_case($sformatf("turn_age_%0d_%0d", TURN_AGE_DIFFERENCES[d], TURN_AGE_LENGTH + k),
+                      TURN_AGE_LENGTH + k, TURN_AGE_DIFFERENCES[d]);
     finish_run();
   endtask
 
