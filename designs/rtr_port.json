@@ -69,7 +69,8 @@
       "+test=ecc",
       "+test=discard",
       "+test=routing",
-      "+test=review"
+      "+test=review",
+      "+test=age"
     ]
   },
   "spec": "doc/spec.rst",

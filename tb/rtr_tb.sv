@@ -3792,73 +3792,102 @@ module rtr_tb;
 
   // A head waits behind another on its VC while the Z- partner holds its ready low for longer
   // than the router's 17-bit cycle count wraps with the second head's age added. Both heads must
-  // still leave at the saturated age.
+  // still leave at the saturated age. Three more heads wait on another VC of the same link, the
+  // two behind its front on the last two head records. Short packets to the NIC move that VC's
+  // record pointer there first.
   localparam int AGE_WAIT = 66500;
+  localparam int AGE_HEADS = 5;
 
   task automatic run_age();
-    int seq [2];
-    int ages [2] = '{100, 65000};
-    int t_in [2];
-    int t_out [2];
-    int got [2];
+    int vcs [AGE_HEADS] = '{1, 1, 0, 0, 0};
+    int records [AGE_HEADS] = '{0, 1, ALLOW - 3, ALLOW - 2, ALLOW - 1};
+    int ages [AGE_HEADS] = '{100, 65000, 300, 65000, 65500};
+    int seq [AGE_HEADS];
+    int t_in [AGE_HEADS];
+    int t_out [AGE_HEADS];
+    int got [AGE_HEADS];
     int taken;
     int left;
     int want;
     int tag_seq;
     logic [31:0] tag;
     logic found;
+    logic pending;
     power_up(xyz(2, 2, 2), xyz(5, 5, 5));
 
     @(posedge clk);
     snk_rst_n[5] <= 1'b0;
     cycles(4);
     src_enable[0] = 1'b0;
-    for (int k = 0; k < 2; k++) begin
-      seq[k] = push_packet(0, 1, xyz(2, 2, 1), 1'b0, ages[k], 1);
+    for (int k = 0; k < 2; k++)
+      seq[k] = push_packet(0, vcs[k], xyz(2, 2, 1), 1'b0, ages[k], 1);
+
+    // records 0 to ALLOW-4 of the second VC
+    for (int n = 0; n < records[2]; n++)
+      void'(push_packet(0, vcs[2], xyz(2, 2, 2), 1'b0, n, 1));
+    for (int k = 2; k < AGE_HEADS; k++)
+      seq[k] = push_packet(0, vcs[k], xyz(2, 2, 1), 1'b0, ages[k], 1);
+    for (int k = 0; k < AGE_HEADS; k++) begin
       t_in[k] = -1;
       t_out[k] = -1;
       got[k] = -1;
     end
+
     @(posedge clk);
     src_enable[0] <= 1'b1;
     taken = 0;
-    while (taken < 2 && cycle < reset_release_cycle + 2000) begin
+    while (taken < AGE_HEADS && cycle < reset_release_cycle + 2000) begin
       @(posedge clk);
-      if (rx_valid[0] === 1'b1 && rx_ready[0] === 1'b1 && rx_vc[0] == 3'd1)
-        t_in[taken++] = int'(cycle);
+      if (rx_valid[0] === 1'b1 && rx_ready[0] === 1'b1) begin
+        tag = flit_tag(rx_flit[0], found);
+        tag_seq = int'(tag[17:6]);
+        for (int k = 0; k < AGE_HEADS; k++)
+          if (found && int'(tag[20:18]) == vcs[k] && tag_seq == seq[k] && t_in[k] < 0) begin
+            t_in[k] = int'(cycle);
+            taken++;
+          end
+      end
     end
-    if (taken < 2)
-      fail("age case: the two heads were not taken on X+");
+    if (taken < AGE_HEADS)
+      fail($sformatf("age case: %0d of the %0d heads taken on X+", taken, AGE_HEADS));
     while (int'(cycle) < t_in[0] + AGE_WAIT - 2)
       @(posedge clk);
     snk_rst_n[5] <= 1'b1;
 
     left = 200;
-    while (left > 0 && (t_out[0] < 0 || t_out[1] < 0)) begin
+    pending = 1'b1;
+    while (left > 0 && pending) begin
       left--;
       @(posedge clk);
       if (take[5] && tx_head[5] === 1'b1) begin
         tag = flit_tag(tx_flit[5], found);
         tag_seq = int'(tag[17:6]);
-        for (int k = 0; k < 2; k++)
-          if (found && tag[23:21] == 3'd0 && tag[20:18] == 3'd1 && tag_seq == seq[k] && t_out[k] < 0) begin
+        for (int k = 0; k < AGE_HEADS; k++)
+          if (found && tag[23:21] == 3'd0 && int'(tag[20:18]) == vcs[k] && tag_seq == seq[k] && t_out[k] < 0) begin
             t_out[k] = int'(cycle);
             got[k] = int'(tx_flit[5][34:19]);
           end
       end
+      pending = 1'b0;
+      for (int k = 0; k < AGE_HEADS; k++)
+        if (t_out[k] < 0)
+          pending = 1'b1;
     end
-    for (int k = 0; k < 2; k++) begin
+
+    for (int k = 0; k < AGE_HEADS; k++) begin
       want = age_after(ages[k], t_in[k], t_out[k]);
       if (t_out[k] < 0) begin
-        $display("case age_wait head %0d (age %0d): FAIL not delivered", k, ages[k]);
-        fail($sformatf("age case: head %0d not delivered", k));
+        $display("case age_wait head %0d (age %0d, VC %0d record %0d): FAIL not delivered",
+                 k, ages[k], vcs[k], records[k]);
+        fail($sformatf("age case: head %0d (VC %0d record %0d) not delivered", k, vcs[k], records[k]));
       end else if (got[k] != want) begin
-        $display("case age_wait head %0d (age %0d): FAIL left with age %0d after %0d cycles, expected %0d",
-                 k, ages[k], got[k], t_out[k] - t_in[k], want);
-        fail($sformatf("age case: head %0d left with age %0d, expected %0d", k, got[k], want));
+        $display("case age_wait head %0d (age %0d, VC %0d record %0d): FAIL left with age %0d after %0d cycles, expected %0d",
+                 k, ages[k], vcs[k], records[k], got[k], t_out[k] - t_in[k], want);
+        fail($sformatf("age case: head %0d (VC %0d record %0d) left with age %0d, expected %0d",
+                       k, vcs[k], records[k], got[k], want));
       end else
-        $display("case age_wait head %0d (age %0d): PASS age %0d after %0d cycles", k, ages[k], got[k],
-                 t_out[k] - t_in[k]);
+        $display("case age_wait head %0d (age %0d, VC %0d record %0d): PASS age %0d after %0d cycles",
+                 k, ages[k], vcs[k], records[k], got[k], t_out[k] - t_in[k]);
     end
     finish_run();
   endtask
