@@ -1,5 +1,6 @@
 include = "signoff/rtr_port.limits.toml"
 design = "designs/rtr_port.json"
+patience = 2
 
 [files]
 synth = "build/synth/port/synth.v"
