@@ -157,7 +157,7 @@ this grid on the routed layout. The drop figures below assume these sites and pa
 so the chip's bump plan must keep them, and it must keep VDDA on its own two bumps, separate from
 VDD. The limit of 2% on VDDA allows about 1.3 ohm from the bumps to the PLL's pins.
 
-A partition takes 69.0 mW, its six SRAMs taken at 1.5 mW each (``port-signoff-12``). The PLL is taken
+A partition takes 69.0 mW, its six SRAMs taken at 1.5 mW each (``port-signoff-14``). The PLL is taken
 as 6 mW. The power of the whole routed top has not been recorded.
 
 Keep-outs and layers
@@ -556,10 +556,9 @@ cross, and the PLL's M9 pins for ``VDDA`` and ``VSS``.
 Open items
 ==========
 
-Neither level is signed off on the layouts handed over. The partition's whole run
-(``port-signoff-12``) fails on its mutant count (25 of 30 caught against 85%) and on a
-gate-level compile killed for memory, and the top's whole run on ``top-eco-35`` has not been
-completed (``top-signoff-8`` was stopped). Sign-off's timing of both levels passes
+The partition is signed off on the layout handed over (``port-signoff-14``, SIGNOFF PASS). The
+top is not: its whole run on ``top-eco-35`` has not been completed (``top-signoff-8`` was
+stopped). Sign-off's timing of both levels passes
 (``port-slack-6``, ``top-slack-41``), and so does the hand-off (``handoff-6``). The items below
 stand open in the project's list of misses.
 

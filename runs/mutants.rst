@@ -130,3 +130,92 @@ control logic          19/20          not re-run (19/20 expected); the survivor 
 The write rule is assumed here, not proved on the RTL of the receive stage. It rests on the
 receive stage's per-VC open flags and on the link model (document Protocol model checks), which
 reports a body without its head only when the minimum ready-low time is shortened.
+
+Pass-over turns and the record sweep
+------------------------------------
+
+The pass-over turns left five survivors in the partition's draw (``port-signoff-12``, 25 of 30
+against the bar of 26), and the control draw kept one more in the record sweep:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 36
+
+   * - No.
+     - Change
+     - Why the bench missed it
+   * - 11
+     - ``unserved`` kept set by a grant, so outputs that fall idle stay passed over until the set is cleared 16 cycles after the last loss
+     - no case had a port granted elsewhere while a refused output fell idle
+   * - 19
+     - bit 2 of ``c_age[u]`` inverted in the turn order's compare of two VCs
+     - no case replayed two VCs of one output with ages less than 4 apart
+   * - 23
+     - bit 2 of ``turn_rank[late_out]`` read as 0 in the rank update
+     - see below
+   * - 13
+     - the sweep's wrap at ``ALLOW - 1`` with bit 1 inverted, so that records 14 and 15 are never marked old
+     - the partition's runs left out the age run, whose heads sat on records 0 and 1
+   * - 16
+     - bit 8 of the guard's zero in the committed slot's read
+     - only unreachable pointer values (17 to 31) meet it
+   * - 108
+     - the sweep's wrap compare held at 1 (control draw), so that only record 0 is swept
+     - as for 13
+
+Three groups of cases were added, each first seen to fail with its change made by hand in the
+RTL, in the project's simulator build with assertions off as in sign-off's mutant runs:
+
+* Passover run, ``idle_leaves`` (17 lengths of an older Y- packet for Z+). X+ holds an old head
+  for Z+ on VC 0 and a younger stream for X- on VC 1, which X- takes in every cycle. The Y- packet
+  holds Z+ when the head arrives, so X+ is refused once and then granted at X- in every cycle.
+  Once the Y- tail has left, the head must follow on Z+ within 7 cycles, two more than the
+  simulator gives (1 to 5). With 11 changed, 12 of the 17 lengths fail, with the head 10 to 19
+  cycles after the tail.
+* Passover run, ``turn_age`` (two X+ heads for Z+ on VCs 1 and 2, the age on VC 1 less that on
+  VC 2 being -3, -1, 0 and 2, with eight lengths of the Y- packet each). Every X+ request loses while Y- holds Z+, so each replay finds
+  only these two passed-over VCs. The older head, or the lower VC on a tie, must be the first X+
+  head on Z+, within 3 cycles of the Y- tail, and both packets must arrive whole. With 19
+  changed, the cases whose higher VC is older fail: the replay takes both VCs at once, and heads
+  leave with wrong ages and flits are lost.
+* Age run. Besides the two heads on records 0 and 1 of X+ VC 1, X+ VC 0 first passes
+  ``ALLOW - 3`` single-flit packets to NIC0, so that three more heads wait on its last three
+  records, the checked two behind the front one. Their birth cycles wrap during the wait of
+  66,500 cycles. The age run is now also one of the partition's runs. With 13 changed, the heads
+  on records 14 and 15 leave with ages 426 and 926 instead of 65,535. With 108, the head on record
+  1 fails as well.
+
+Mutant 23 has no case. A refusal at an output of rank 4 or more then moves down the outputs
+ranked between that rank less 4 and the rank, and the order among the refused outputs changes
+only when a port is refused again and again at the output it tried last. A case would hold a
+port's heads for two outputs (Y+ and Y-, the Y- head the older) without credits behind older
+streams that use up their class-0 VCs, refuse it at Y+, then at Y-, then only at a third busy
+output, and return both outputs' credits in one cycle, when the Y+ head must go first. It was not
+written. Mutant 16 meets only pointer values that the ring never takes, as did the survivor of
+mutants-1.
+
+The partition's whole run on these cases (``port-signoff-14``, commit ``d18d522``, 86 minutes
+at ``-j 5``) ends in SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 30 26
+
+   * - Draw at ``rtr_port``
+     - ``port-signoff-12``
+     - ``port-signoff-14``
+     - Survivors left
+   * - all modules
+     - 25/30
+     - 27/30
+     - 16, 19, 23
+   * - control logic
+     - 19/20
+     - 20/20, 2 proved equivalent
+     - none
+
+Mutant 19 survives because sign-off's mutant sits in the compare of VC 0 with VC 4
+(``c_age[0] >= c_age[4]``), one of the 28 compares of the arbiter, and the ``turn_age`` cases use
+VCs 1 and 2 only. In that run's passover run the X+ head follows the Y- tail on Z+ after 1 to 5
+cycles in the ``idle_leaves`` cases (3 in 14 of 17) and after 1 or 2 in the ``turn_age`` cases,
+and in its age run the five heads leave with age 65,535 after 66,494 to 66,511 cycles.

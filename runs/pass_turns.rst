@@ -191,7 +191,10 @@ one run was killed for memory beside the other.
 Its other checks pass, the bench among them (3,200 Gb/s on the permutation, 2,032 Gb/s under
 uniform traffic at sign-off's clock, 3,198 Gb/s where eight interleaved VCs meet four), with
 setup +1.3 ps, hold +7.3 ps, 69.0 mW and a drop of 0.56%. Three of the five survivors are in the
-new logic: the loss flag set by reset, a bit of the age compare between two VCs of one output in
+new logic: the loss flag kept set by a grant, a bit of the age compare between two VCs of one output in
 the turn order, and a bit of the turn rank read as 0 in the rank update. The passover run does
 not tell them apart, because its cases refuse a port at two outputs, where any order of turns
 keeps the bound; a case with three refused outputs that checks the order of the tries would.
+
+The record of the mutant runs (section Pass-over turns and the record sweep) gives the cases added
+for them and the partition's passing run ``port-signoff-14``.

@@ -166,3 +166,7 @@ handoff-6,both,"make handoff on top-eco-35 and port-eco-3 at 2,000 paths a group
 top-signoff-7,rtr_top,"whole sign-off of top-eco-35 at -j 4 with --record, started 46 minutes after port-signoff-12: its switching-activity compile was killed for memory beside the partition's gate-level compile at 14 min, and the run was stopped",,,,,,,,pass_turns.rst
 port-signoff-12,rtr_port,"whole sign-off of port-eco-3 at -j 4 with --record on commit 92ea5f2 (87 min): SIGNOFF FAIL, 26 checks pass; mutants 25 of 30 (at least 85%), three survivors in the turn logic; gatesim's compile of the synthesized netlist killed for memory beside top-signoff-7; setup +1.3 ps, hold +7.3 ps, 69.0 mW, drop 0.56%",1.3,,7.3,,0,6724.9,32910,pass_turns.rst
 top-signoff-8,rtr_top,"whole sign-off of top-eco-35 at -j 4 with --record, started after the partition's compiles: stopped before its end, since its levels check needs a passing run of the partition; lock, placement, size, structure, design, grid and equivalence had passed",,,,,,,,pass_turns.rst
+port-gatesim-1,rtr_port,"sign-off's gate-level check alone on port-eco-3 at -j 4, commit 3781086 (33 min): the final netlist passes every run from all four starts; the compile of the synthesized netlist was killed for memory (22 GB) beside top-layout-1 and the bench compiles of the new cases",,,,,,,,mutants.rst
+top-layout-1,rtr_top,"sign-off's logic, layout and timing checks of top-eco-35 without the bench's checks, power and levels, at -j 3 on commit 3781086: size, structure, placement, equiv, grid, crossings, macros, slack, parasitics, electrical, corners, lvs, rtl and routing pass; stopped in drc, clocks, sdc, constrained and exceptions to free memory for the partition's run",,,,,,,,mutants.rst
+port-signoff-13,rtr_port,"whole sign-off of port-eco-3 at -j 5 with --record on commit d18d522: its coverage compile (30 GB) was killed for memory beside a gate-level compile and top-layout-1, and the run was stopped",,,,,,,,mutants.rst
+port-signoff-14,rtr_port,"whole sign-off of port-eco-3 at -j 5 with --record on commit d18d522 (86 min), the large compiles taken one at a time while free memory was below 12 GB: SIGNOFF PASS, 28 checks pass; mutants 27 of 30 (survivors 16, 19, 23), control 20 of 20; bench 12 runs with the age run; setup +1.3 ps, hold +7.3 ps, 69.0 mW, drop 0.56%",1.3,,7.3,,0,6724.9,32910,mutants.rst
