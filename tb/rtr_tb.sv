@@ -2770,22 +2770,29 @@ module rtr_tb;
     end
   endtask
 
-  // X+ holds heads for Z+ on VCs 1 and 2, their ages apart by the given difference (VC 1 less
-  // VC 2), while an older Y- packet holds Z+. Every X+ request loses, and each replay finds
-  // only these passed-over VCs. Once the Y- tail has left, the older head, or VC 1 on a tie,
-  // must be the first X+ head on Z+, and both packets must arrive whole. With one refused
-  // output an idle output waits at most two cycles, so that head must follow the tail within
-  // three. The variants move the tail over eight cycles of the ages.
+  // X+ holds heads for Z+ on a low and a high VC, their ages apart by the given difference (low
+  // VC less high VC), while an older Y- packet holds Z+. Every X+ request loses, and each replay
+  // finds only these passed-over VCs. Once the Y- tail has left, the older head, or the low VC
+  // on a tie, must be the first X+ head on Z+, and both packets must arrive whole. With one
+  // refused output an idle output waits at most two cycles, so that head must follow the tail
+  // within three. The variants move the tail over eight cycles of the ages.
+  //
+  // The turn order has an age comparator for every pair of VCs, so the cases run over the
+  // adjacent pairs and the pairs four apart. To keep the run short, a pair takes only as many
+  // differences from the front of the list as its count gives, and the list starts with those
+  // in which the high VC is older.
   localparam int TURN_AGE_LENGTH = 24;
   localparam int TURN_AGE_VARIANTS = 8;
   localparam int TURN_AGE_BOUND = 3;
-  localparam int TURN_AGE_LOW = 1;
-  localparam int TURN_AGE_HIGH = 2;
-  localparam int TURN_AGE_DIFFERENCES [4] = '{-3, -1, 0, 2};
+  localparam int TURN_AGE_DIFFERENCES [4] = '{-1, -3, 0, 2};
+  localparam int TURN_AGE_PAIRS = 11;
+  localparam int TURN_AGE_LOWS [TURN_AGE_PAIRS] = '{1, 0, 3, 5, 1, 2, 0, 2, 3, 4, 6};
+  localparam int TURN_AGE_HIGHS [TURN_AGE_PAIRS] = '{2, 4, 7, 6, 5, 6, 1, 3, 4, 5, 7};
+  localparam int TURN_AGE_COUNTS [TURN_AGE_PAIRS] = '{4, 2, 2, 2, 1, 1, 1, 1, 1, 1, 1};
 
-  task automatic turn_age_case(string name, int length, int difference);
+  task automatic turn_age_case(string name, int low, int high, int length, int difference);
     int stream_seq;
-    int vcs [2] = '{TURN_AGE_LOW, TURN_AGE_HIGH};
+    int vcs [2] = '{low, high};
     int ages [2];
     int birth [2];
     int older;
@@ -2802,8 +2809,8 @@ module rtr_tb;
     cycles(6);
 
     // the source offers the two heads one cycle apart, in its rotation over the VCs
-    low_first = (TURN_AGE_LOW - source_next_vc(0) + NUM_VC) % NUM_VC
-                < (TURN_AGE_HIGH - source_next_vc(0) + NUM_VC) % NUM_VC;
+    low_first = (low - source_next_vc(0) + NUM_VC) % NUM_VC
+                < (high - source_next_vc(0) + NUM_VC) % NUM_VC;
     ages[1] = 1000;
     ages[0] = ages[1] + difference + (low_first ? -1 : 1);
     src_enable[0] = 1'b0;
@@ -2828,7 +2835,7 @@ module rtr_tb;
         head_vc = int'(item.vc);
       end
     end
-    older = (difference >= 0) ? TURN_AGE_LOW : TURN_AGE_HIGH;
+    older = (difference >= 0) ? low : high;
 
     if (birth[1] - birth[0] != difference)
       verdict = $sformatf(" bench: the X+ heads differ in age by %0d, not %0d", birth[1] - birth[0], difference);
@@ -2933,10 +2940,12 @@ module rtr_tb;
     intermittent_refusals_case("intermittent_phase_3", 24, 3);
     for (int k = 0; k < IDLE_LEAVES_VARIANTS; k++)
       idle_leaves_case($sformatf("idle_leaves_%0d", IDLE_LEAVES_LENGTH + k), IDLE_LEAVES_LENGTH + k);
-    foreach (TURN_AGE_DIFFERENCES[d])
-      for (int k = 0; k < TURN_AGE_VARIANTS; k++)
-        turn_age_case($sformatf("turn_age_%0d_%0d", TURN_AGE_DIFFERENCES[d], TURN_AGE_LENGTH + k),
-                      TURN_AGE_LENGTH + k, TURN_AGE_DIFFERENCES[d]);
+    for (int pair = 0; pair < TURN_AGE_PAIRS; pair++)
+      for (int d = 0; d < TURN_AGE_COUNTS[pair]; d++)
+        for (int k = 0; k < TURN_AGE_VARIANTS; k++)
+          turn_age_case($sformatf("turn_age_%0d_%0d_%0d_%0d", TURN_AGE_LOWS[pair], TURN_AGE_HIGHS[pair],
+                                  TURN_AGE_DIFFERENCES[d], TURN_AGE_LENGTH + k),
+                        TURN_AGE_LOWS[pair], TURN_AGE_HIGHS[pair], TURN_AGE_LENGTH + k, TURN_AGE_DIFFERENCES[d]);
     finish_run();
   endtask
 
