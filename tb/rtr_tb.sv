@@ -2940,12 +2940,16 @@ module rtr_tb;
     intermittent_refusals_case("intermittent_phase_3", 24, 3);
     for (int k = 0; k < IDLE_LEAVES_VARIANTS; k++)
       idle_leaves_case($sformatf("idle_leaves_%0d", IDLE_LEAVES_LENGTH + k), IDLE_LEAVES_LENGTH + k);
-    for (int pair = 0; pair < TURN_AGE_PAIRS; pair++)
+    // pairs with a VC that the design does not have are left out
+    for (int pair = 0; pair < TURN_AGE_PAIRS; pair++) begin
+      if (TURN_AGE_HIGHS[pair] >= NUM_VC)
+        continue;
       for (int d = 0; d < TURN_AGE_COUNTS[pair]; d++)
         for (int k = 0; k < TURN_AGE_VARIANTS; k++)
           turn_age_case($sformatf("turn_age_%0d_%0d_%0d_%0d", TURN_AGE_LOWS[pair], TURN_AGE_HIGHS[pair],
                                   TURN_AGE_DIFFERENCES[d], TURN_AGE_LENGTH + k),
                         TURN_AGE_LOWS[pair], TURN_AGE_HIGHS[pair], TURN_AGE_LENGTH + k, TURN_AGE_DIFFERENCES[d]);
+    end
     finish_run();
   endtask
 
