@@ -158,7 +158,8 @@ so the chip's bump plan must keep them, and it must keep VDDA on its own two bum
 VDD. The limit of 2% on VDDA allows about 1.3 ohm from the bumps to the PLL's pins.
 
 A partition takes 69.0 mW, its six SRAMs taken at 1.5 mW each (``port-signoff-14``). The PLL is taken
-as 6 mW. The power of the whole routed top has not been recorded.
+as 6 mW. The whole routed top takes 609.8 mW on the workload run, each partition counted with
+its own run's power (``top-signoff-9``).
 
 Keep-outs and layers
 ====================
@@ -471,6 +472,11 @@ They rest on the logic activity of the sustained workload and on the 1.5 mW take
      - 0.59%
      - 1.54% (10.8 mV at ``u_port_xn``) and 1.59% (11.2 mV at ``u_port_xp``)
      - ``port-signoff-9``, ``top-signoff-5``
+   * - VDD, VSS and VDDA, reinforced grid, each partition at its run's 69.0 mW, ``top-eco-35``
+     - 1% partition, 2% top
+     - 0.56%
+     - 1.55% (10.9 mV at ``u_port_xn``), 1.60% (11.2 mV at ``u_port_xp``), VDDA 1.23%
+     - ``port-signoff-14``, ``top-signoff-9``
 
 The top's figures count each partition with the 67.2 mW of its own run, 538 of the top's 590 mW,
 where that run is present. The drop solver takes each partition's current at the middle of its M6
@@ -556,9 +562,8 @@ cross, and the PLL's M9 pins for ``VDDA`` and ``VSS``.
 Open items
 ==========
 
-The partition is signed off on the layout handed over (``port-signoff-14``, SIGNOFF PASS). The
-top is not: its whole run on ``top-eco-35`` has not been completed (``top-signoff-8`` was
-stopped). Sign-off's timing of both levels passes
+Both levels are signed off on the layouts handed over: the partition's whole run
+(``port-signoff-14``) and then the top's (``top-signoff-9``) end in SIGNOFF PASS. Sign-off's timing of both levels passes
 (``port-slack-6``, ``top-slack-41``), and so does the hand-off (``handoff-6``). The items below
 stand open in the project's list of misses.
 

@@ -216,6 +216,17 @@ at ``-j 5``) ends in SIGNOFF PASS:
 
 Mutant 19 survives because sign-off's mutant sits in the compare of VC 0 with VC 4
 (``c_age[0] >= c_age[4]``), one of the 28 compares of the arbiter, and the ``turn_age`` cases use
-VCs 1 and 2 only. In that run's passover run the X+ head follows the Y- tail on Z+ after 1 to 5
+VCs 1 and 2 only. The cases now run over eleven pairs of VCs, the seven adjacent ones and the
+four that are four apart (136 cases, the passover run 3.4 s in the project's simulator build).
+With the change made by hand to the compare of VC 0 with VC 4 alone, and likewise of 3 with 7
+and of 2 with 6, the passover run fails (``case turn_age_0_4_-1_25: FAIL the first X+ head on Z+
+came from VC 0, the older head is on VC 4``). Sign-off's bench and mutant checks alone on that
+bench (``port-mutants-5``, commit ``30b4f36``) pass with 28 of 30 caught, the survivors 16 and 23. In that run's passover run the X+ head follows the Y- tail on Z+ after 1 to 5
 cycles in the ``idle_leaves`` cases (3 in 14 of 17) and after 1 or 2 in the ``turn_age`` cases,
 and in its age run the five heads leave with age 65,535 after 66,494 to 66,511 cycles.
+
+The top's whole run that followed (``top-signoff-9``, same commit) also ends in SIGNOFF PASS. Its
+draw takes the partitions as RTL and catches 27 of 30, and 15 of 20 in control logic with 2 proved
+equivalent. Six of its survivors were survivors of ``top-signoff-5`` (README, Known weaknesses),
+and two are new, both in the NIC1 partition's turn logic: bit 0 of the VC address of an age read
+in the turn order's compare, and the value of the rank update's loop inverted.

@@ -170,3 +170,5 @@ port-gatesim-1,rtr_port,"sign-off's gate-level check alone on port-eco-3 at -j 4
 top-layout-1,rtr_top,"sign-off's logic, layout and timing checks of top-eco-35 without the bench's checks, power and levels, at -j 3 on commit 3781086: size, structure, placement, equiv, grid, crossings, macros, slack, parasitics, electrical, corners, lvs, rtl and routing pass; stopped in drc, clocks, sdc, constrained and exceptions to free memory for the partition's run",,,,,,,,mutants.rst
 port-signoff-13,rtr_port,"whole sign-off of port-eco-3 at -j 5 with --record on commit d18d522: its coverage compile (30 GB) was killed for memory beside a gate-level compile and top-layout-1, and the run was stopped",,,,,,,,mutants.rst
 port-signoff-14,rtr_port,"whole sign-off of port-eco-3 at -j 5 with --record on commit d18d522 (86 min), the large compiles taken one at a time while free memory was below 12 GB: SIGNOFF PASS, 28 checks pass; mutants 27 of 30 (survivors 16, 19, 23), control 20 of 20; bench 12 runs with the age run; setup +1.3 ps, hold +7.3 ps, 69.0 mW, drop 0.56%",1.3,,7.3,,0,6724.9,32910,mutants.rst
+port-mutants-5,rtr_port,"sign-off's design, bench and mutant checks alone on commit 30b4f36 (the turn_age cases over eleven VC pairs), -j 3, 26 min beside top-signoff-9: bench 12 runs pass; mutants 28 of 30 (survivors 16 and 23), control 20 of 20",,,,,,,,mutants.rst
+top-signoff-9,rtr_top,"whole sign-off of top-eco-35 at -j 8 with --record on commit d18d522 (88 min), started as port-signoff-14 ended, the large compiles taken one at a time while free memory was below 12 GB and 16 GB of swap added: SIGNOFF PASS, 29 checks pass, levels reading port-signoff-14; mutants 27 of 30, control 15 of 20 (2 proved equivalent); setup +0.2 ps, hold +1.2 ps, 609.8 mW, drop VDD 1.55%, VSS 1.60%, VDDA 1.23%",0.2,,1.2,,0,,30930,mutants.rst
