@@ -437,9 +437,9 @@ The table gives the outcome wherever two requests meet on one resource, address 
        request of the following cycle is dropped, and it selects again passing over that output
        until its next grant, and after it until the output is seen idle or 16 cycles pass. While
        a port is granted nothing it tries its refused outputs in the order of their refusals, so
-       an idle output for which it holds a grantable front flit waits at most four cycles while
-       fewer than three outputs have refused it since its last grant, and 2k cycles with k such
-       outputs (specification, VC selection)
+       an idle output for which it holds a grantable front flit waits at most five cycles while
+       fewer than three outputs have refused it since its last grant, and 2k + 1 cycles with k
+       such outputs (specification, VC selection)
    * - equal ages
      - the lower port number wins (X+ first, NIC1 last), and within a port the lower VC number
    * - a credit return and a grant on one output VC in one cycle

@@ -305,14 +305,16 @@ Rules of the allocation pipeline
    cycle to select the request that is arbitrated in the cycle after.
 #. A head that is also a tail takes no ownership and writes no binding. It still moves the
    rotation pointer past the VC it was given.
-#. An output is idle for at most four consecutive cycles while one port that is granted nothing
+#. An output is idle for at most five consecutive cycles while one port that is granted nothing
    in those cycles holds a grantable front flit for it, as long as fewer than three outputs have
    refused that port since its last grant. With k such outputs, the waiting one included when it
-   is one of them, the bound is 2k cycles. From a loss until its next grant the port's set only
-   grows, so each refused output costs one loss of two cycles, and the replays that find no fresh
-   VC take the refused outputs in the order of their last refusal, so an output that refused the
-   port is tried again after at most k - 1 losses at other outputs. The model checks the bound of
-   four for any port ungranted in each cycle, at its own size. ``alloc``, ``alloc_two``,
+   is one of them, the bound is 2k + 1 cycles, one more than the turns give, because a head
+   refused for want of a free output VC of its class can be selected once more before the head
+   hint shows that VC taken. From a loss until its next grant the port's set only grows, so each
+   refused output costs one loss of two cycles, and the replays that find no fresh VC take the
+   refused outputs in the order of their last refusal, so an output that refused the port is
+   tried again after at most k - 1 losses at other outputs. The model checks the turns' bound of
+   2k, four for any port ungranted in each cycle, at its own size. ``alloc``, ``alloc_two``,
    ``alloc_three`` and ``alloc_three_steady``, where at most two outputs can refuse the port,
    hold it, and ``alloc_two`` fails with a bound of three. ``alloc_three_all``, where all three
    outputs can refuse it, holds a bound of five and fails with four. The RTL has no assertion of

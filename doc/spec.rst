@@ -393,9 +393,11 @@ after the port's last loss.
 A port learns each refused output by a loss, two cycles each, and tries an output that refused
 it again after at most k - 1 losses at other outputs, k being the number of outputs that have
 refused it since its last grant. While a port is granted nothing, an idle output for which it
-holds a grantable front flit therefore waits at most 2k cycles, and at most four while k is
-below three: four cycles with two refused outputs, six with three, the waiting output counted
-when it is one of them. The flits of a VC cannot overtake one another.
+holds a grantable front flit therefore waits at most 2k + 1 cycles, and at most five while k is
+below three: five cycles with two refused outputs, seven with three, the waiting output counted
+when it is one of them. The turns give 2k; the one cycle more comes from a head refused for want
+of a free output VC of its class, which can be selected once more before the head hint shows that
+VC taken (the hint is registered before the grant that took it). The flits of a VC cannot overtake one another.
 
 Arbitration
 -----------

@@ -29,9 +29,11 @@ from the head hint into the selection (``port-route-10``, setup -121.8 ps before
 -28.4 ps for the old netlist) and was replaced before its ECO finished.
 
 An idle output for which a port that is granted nothing holds a grantable front flit now waits
-at most 2k cycles, where k is the number of outputs, two or more, that refuse the port. The port
-learns each of them by a loss of two cycles, and an output that refused it before it fell idle is
-tried again after at most k - 1 other losses (protocol model checks, rule 7).
+at most 2k + 1 cycles, where k is the number of outputs, two or more, that refuse the port. The
+port learns each of them by a loss of two cycles, and an output that refused it before it fell
+idle is tried again after at most k - 1 other losses; a head refused for want of a free output VC
+can be selected once more before the head hint shows that VC taken, which gives the one cycle
+more (protocol model checks, rule 7).
 
 Bench
 -----
