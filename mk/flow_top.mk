@@ -135,23 +135,37 @@ $(top_eco)/paths.tsv: FORCE
 	$(if $(strip $(TOP_ECO_PATHS)),python3 scripts/eco_paths.py $(top_eco_list_options) --out $@.new $(TOP_ECO_PATHS),cp $(TOP_ECO_LIST) $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(top_eco)/before.spef: $(top_results)/6_final.odb flow/eco_extract.tcl
+# clock tree changes on the routed layout (ECO_CLOCK_CELLS in the eco part of config.mk), in a
+# stage of their own, whose layout the timing ECO starts from
+top_clock_results := $(TOP_BUILD)/results/asap7/rtr_top/clock
+top_clock_outputs := $(top_clock_results)/6_clock.odb $(top_clock_results)/6_clock.def
+
+$(top_clock_outputs) &: $(top_results)/6_final.odb $(TOP_FLOW)/clock_eco.tcl $(TOP_BUILD)/settings/eco.mk
+	rm -f $(top_clock_outputs)
+	mkdir -p $(top_clock_results) $(top_eco)
+	$(top_eco_orfs) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/clock_eco.tcl) RUN_LOG_NAME_STEM=6_clock \
+	  ECO_INPUT_DB=$(abspath $(top_results)/6_final.odb) ECO_DRC_REPORT=$(abspath $(top_eco)/clock_drc.rpt) \
+	  ECO_OUTPUT=$(abspath $(top_clock_results))/6_clock \
+	  > $(top_eco)/clock.log 2>&1 || { rm -f $(top_clock_outputs); tail -30 $(top_eco)/clock.log; exit 1; }
+	grep -E "^clock ECO" $(top_eco)/clock.log
+
+$(top_eco)/before.spef: $(top_clock_results)/6_clock.def flow/eco_extract.tcl
 	@mkdir -p $(@D)
 	$(top_extract) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=eco_extract_before \
-	  ECO_DEF=$(abspath $(top_results)/6_final.def) ECO_SPEF=$(abspath $@).new \
+	  ECO_DEF=$(abspath $(top_clock_results)/6_clock.def) ECO_SPEF=$(abspath $@).new \
 	  > $(top_eco)/extract_before.log 2>&1 || { tail -20 $(top_eco)/extract_before.log; exit 1; }
 	mv $@.new $@
 
 # The detailed router runs on TOP_ROUTE_THREADS, and a failed check leaves no database.
 top_eco_outputs := $(top_eco_results)/6_eco.odb $(top_eco_results)/6_eco.sdc $(top_eco)/before.tsv
 
-$(top_eco_outputs) &: $(top_results)/6_final.odb $(top_eco)/before.spef $(top_eco)/paths.tsv flow/eco.tcl \
+$(top_eco_outputs) &: $(top_clock_results)/6_clock.odb $(top_eco)/before.spef $(top_eco)/paths.tsv flow/eco.tcl \
   $(addprefix $(TOP_FLOW)/,grid_eco.tcl pdn.tcl pdn_keepout.tcl) flow/eco_load.tcl $(TOP_BUILD)/settings/eco.mk constraints/rtr_top.func.sdc constraints/rtr_top.func_mode.sdc \
   constraints/rtr_top.shift.sdc $(top_views)
 	rm -f $(top_eco_outputs)
 	mkdir -p $(top_eco_results)
 	$(top_eco_orfs) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
-	  ECO_INPUT_DB=$(abspath $(top_results)/6_final.odb) ECO_SPEF=$(abspath $(top_eco)/before.spef) \
+	  ECO_INPUT_DB=$(abspath $(top_clock_results)/6_clock.odb) ECO_SPEF=$(abspath $(top_eco)/before.spef) \
 	  ECO_PATHS=$(abspath $(top_eco)/paths.tsv) ECO_BEFORE=$(abspath $(top_eco)/before.tsv) \
 	  ECO_DRC_REPORT=$(abspath $(top_eco)/drc.rpt) \
 	  ECO_LAYOUT_REPORT=$(abspath $(top_eco)/layout_drc.rpt) ECO_OUTPUT=$(abspath $(top_eco_results))/6_eco \
