@@ -1,8 +1,11 @@
 # Clock tree changes on the routed top, ahead of the timing ECO
-# ECO_CLOCK_CELLS lists clock buffers as NAME=MASTER. Each gets the named master, a buffer of
-# another strength or Vt, in place; the other cells stay locked while the changed ones are
-# legalized, and every net on a changed or moved cell is routed again. The timing ECO then starts
-# from this layout, so that its own timing, its path list and its hold repair see the new tree.
+# ECO_CLOCK_CELLS lists clock buffers and clock gates as NAME=MASTER. Each gets the named master,
+# a cell of its own kind of another strength or Vt, in place. A Vt twin has its cell's footprint
+# and pins and keeps its wires. Cells whose width changes are legalized with every other cell
+# locked, and the nets on them, or on any cell that moved, are routed again: so a change ahead of
+# a long tap wire leaves that wire as the tree's routing drew it (routed again, row 0's tap wire
+# read 12 ps slower at all its 18 loads). The timing ECO then starts from this layout, so that its
+# own timing, its path list and its hold repair see the new tree.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -32,8 +35,9 @@ foreach entry $::env(ECO_CLOCK_CELLS) {
     error "ECO_CLOCK_CELLS names master $master_name, which no library holds"
   }
   set old [[$inst getMaster] getName]
-  if {![string match BUF* $old] || ![string match BUF* $master_name]} {
-    error "ECO_CLOCK_CELLS: $name ($old -> $master_name) is not a buffer changed for a buffer"
+  set kind [string range $old 0 2]
+  if {$kind ni {BUF ICG} || [string range $master_name 0 2] ne $kind} {
+    error "ECO_CLOCK_CELLS: $name ($old -> $master_name) is not a buffer or clock gate changed for one of its kind"
   }
   set output ""
   foreach iterm [$inst getITerms] {
@@ -52,11 +56,11 @@ foreach entry $::env(ECO_CLOCK_CELLS) {
   puts "clock ECO: $name $old -> $master_name, driving [$output getName] ([expr {[llength [$output getITerms]] - 1}] loads)"
 }
 
-# legal placement of the changed cells, every other cell locked
+# legal placement of the cells whose width changed, every other cell locked
 set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] getName] ne [lindex [dict get $originals $name] 0]} {
+  if {[[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [lindex [dict get $originals $name] 0]] getWidth]} {
     dict set moving $name 1
   }
 }
@@ -92,7 +96,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "clock ECO: $changed cells changed, [dict size $moving] placed, [dict size $touched] nets to route again"
+puts "clock ECO: $changed cells changed, [dict size $moving] of new width placed, [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]

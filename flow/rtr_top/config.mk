@@ -163,21 +163,25 @@ export ADDITIONAL_GDS = $(PORT_GDS)
 export GDS_ALLOW_EMPTY = netpll|fakeregfile_128x64
 
 # eco
-# Clock buffers given another master on the routed layout, ahead of the timing ECO (clock_eco.tcl),
-# as NAME=MASTER. With the partitions' own latency up to 241 ps to their SRAMs, the routed top
-# reached 651.5 and 653.9 ps at the NIC partitions' SRAM clocks and 664.8 ps at six registers of
-# the register block, against the 650 ps insertion limit (checks-12, top-eco-35):
+# Clock buffers and clock gates given another master on the routed layout, ahead of the timing
+# ECO (clock_eco.tcl), as NAME=MASTER. With the partitions' own latency up to 241 ps to their
+# SRAMs, the routed top reached 651.5 and 653.9 ps at the NIC partitions' SRAM clocks and 664.8 ps
+# at six registers of the register block, against the 650 ps insertion limit (checks-12,
+# top-eco-35):
 # - The delay cells of the NIC and Z rows' branches drive the longest wires to the two pin drivers
 #   of their row, with 82 to 87 ps (NIC) and 67 to 71 ps (Z) of transition at the drivers, and put
 #   those partitions' pins 12 to 20 ps after the X and Y rows' (393 to 395 ps). BUFx4f (SLVT) in
-#   place of BUFx4 brings the NIC pins to about 403 ps and the Z pins to about 398 ps. It also moves
-#   the worst crossbar paths, from the NIC and Z rows to the X rows, towards those in the other
-#   direction, which had 3 to 8 ps more slack.
-# - The buffer ahead of the clock gate of u_regs.node_core[6] to [11] takes 118 ps of transition
-#   from row 0's tap wire; BUFx6f (SLVT) in place of BUFx4 (LVT) takes those registers to about
-#   640 ps, under the mean of the spine's other registers.
+#   place of BUFx4 brings the NIC pins to about 405 ps and the Z pins to about 399 ps. It also
+#   moves the worst crossbar paths, from the NIC and Z rows to the X rows, towards those in the
+#   other direction, which had 3 to 8 ps more slack.
+# - The gated branch of u_regs.node_core[6] to [11] has a BUFx4 (LVT) ahead of its clock gate, fed
+#   by row 0's tap wire with 118 ps of transition, and a BUFx8 (LVT) after it. Their SLVT twins and
+#   the gate's (ICGx1) take those registers to about 640 ps. The next latest branch of row 0, the
+#   gate of u_regs.node_core[12] to [17] at about 646 ps, gets the gate's SLVT twin. Vt twins keep
+#   their wires, so that row 0's tap wire is not routed again.
 export ECO_CLOCK_CELLS = clk_port0_delay0_buf=BUFx4f_ASAP7_75t_SL clk_port1_delay0_buf=BUFx4f_ASAP7_75t_SL \
-  clkbuf_1_7__f_clk_row0=BUFx6f_ASAP7_75t_SL
+  clkbuf_1_7__f_clk_row0=BUFx4_ASAP7_75t_SL clockgate$$_2=ICGx1_ASAP7_75t_SL clkbuf_0__05238_=BUFx8_ASAP7_75t_SL \
+  clockgate$$_3=ICGx1_ASAP7_75t_SL
 # Margins of the routed ECO (make eco-top) in ps. Its timing reads the routed parasitics as
 # sign-off extracts them. On the register ends that sign-off listed it read setup 0.4 to 4.6 ps
 # worse and hold from 0.4 ps better to 2 ps worse, and the NIC inputs 1.5 ps better in hold.
