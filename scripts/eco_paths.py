@@ -290,6 +290,8 @@ def main():
     parser.add_argument("reports", nargs="*",
                         help="report files, or folders holding MODE/CORNER/{setup,hold,max_slew}.rpt")
     parser.add_argument("--margin", type=float, default=0.0, help="list ends with less slack than this, in ps")
+    parser.add_argument("--hold-margin", type=float, metavar="PS",
+                        help="list hold ends with less slack than this, in ps, in place of --margin")
     parser.add_argument("--within", metavar="INSTANCE",
                         help="keep only pins inside this hardened instance (a glob), named as inside it")
     parser.add_argument("--boundary", metavar="NETLIST",
@@ -322,6 +324,8 @@ def main():
         own = Netlist(options.netlist) if options.netlist else None
         path_slews = {}
         boundary_drivers = set()
+        margins = {"setup": options.margin, "slew": options.margin,
+                   "hold": options.margin if options.hold_margin is None else options.hold_margin}
         if options.correct and not options.keep:
             raise ReportError("--correct needs the list that made the layout, in --keep")
         ends = {}
@@ -345,7 +349,8 @@ def main():
             under = 0
             for kind, pin, slack, verdict, pins, drivers in paths:
                 # A violation printed as 0.0000 was rounded up to it.
-                if slack >= options.margin and not (verdict == "VIOLATED" and options.margin >= 0):
+                margin = margins[kind]
+                if slack >= margin and not (verdict == "VIOLATED" and margin >= 0):
                     continue
                 under += 1
                 # Only paths that miss outright: a driver sized for a path inside the margin costs
@@ -407,7 +412,7 @@ def main():
         for key, (slack, views) in kept.items():
             if key in ends:
                 new, seen = ends[key]
-                ends[key] = (slack - (options.margin - new), views + seen)
+                ends[key] = (slack - (margins[key[0]] - new), views + seen)
             else:
                 ends[key] = (slack, views)
 
@@ -432,7 +437,9 @@ def main():
                      if options.boundary else "")
                   + (f", loads of cells over {options.path_slew:g} ps on failing setup paths by "
                      f"{os.path.relpath(options.netlist)}" if own else "") + "\n")
-        out.write(f"# kind, pin, worst slack (ps), views; ends under {options.margin:g} ps\n")
+        out.write(f"# kind, pin, worst slack (ps), views; ends under {options.margin:g} ps"
+                  + (f", hold ends under {options.hold_margin:g} ps" if options.hold_margin is not None else "")
+                  + "\n")
         for (kind, pin), (slack, views) in rows:
             out.write(f"{kind}\t{pin}\t{slack:.2f}\t{','.join(sorted(set(views)))}\n")
     counts = {kind: sum(1 for (k, _) in ends if k == kind) for kind in ("setup", "hold", "slew")}

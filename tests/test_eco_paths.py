@@ -198,3 +198,27 @@ def test_path_slew_leaves_paths_that_meet_timing(tmp_path):
     rows = [line.split("\t") for line in out.read_text().splitlines() if not line.startswith("#")]
     # under the margin of 3, so listed for setup, but no transition row
     assert [row[0] for row in rows] == ["setup"]
+
+
+def run_margins(tmp_path, *margins):
+    view = tmp_path / "timing" / "func" / "SS"
+    view.mkdir(parents=True)
+    (view / "sta.tsv").write_text(TABLE)
+    out = tmp_path / "paths.tsv"
+    result = subprocess.run([sys.executable, str(SCRIPT), *margins, "--out", str(out), str(tmp_path / "timing")],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    return sorted((row.split("\t")[0], row.split("\t")[1]) for row in out.read_text().splitlines()
+                  if not row.startswith("#"))
+
+
+def test_hold_margin_lists_hold_ends_by_its_own_margin(tmp_path):
+    # the hold end at +30 ps is under a hold margin of 40 ps, the output setup end at +250 ps is not
+    # under the margin of 2 ps
+    rows = run_margins(tmp_path, "--margin", "2", "--hold-margin", "40")
+    assert rows == [("hold", "out_port"), ("hold", "u_a.q_reg/D"), ("setup", "u_a.q_reg/D")]
+
+
+def test_hold_margin_leaves_hold_ends_that_the_margin_would_list(tmp_path):
+    rows = run_margins(tmp_path, "--margin", "40", "--hold-margin", "2")
+    assert rows == [("hold", "out_port"), ("setup", "u_a.q_reg/D")]
