@@ -335,8 +335,9 @@ outputs limited by credit with the partner stalling 30 to 80% of the time, and N
        2k with k counting every output refused since the port's last grant, the waiting one
        included.
      - minor
-     - The specification, rule 7 and the interface's row count k that way: four cycles while
-       fewer than three outputs have refused the port, and 2k with k of them.
+     - The specification, rule 7 and the interface's row count k that way: five cycles while
+       fewer than three outputs have refused the port, and 2k + 1 with k of them, one more than
+       the turns give, for a head refused for want of a free output VC.
      - ``make model`` (``alloc_three_all`` holds five cycles with three outputs and fails with
        four)
    * - T3

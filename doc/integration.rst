@@ -10,9 +10,9 @@ registers are specified in the interface document, and the floorplan and clockin
 the specification.
 
 Figures measured on a layout name the run that made them. The layouts that are handed over are
-the top of ``top-eco-35`` (the ECO of ``top-route-36``, with the AXI divider out of its scan chain
-and the supply grid drawn again with its reinforcement) and the partition of ``port-eco-3`` (the
-ECO of ``port-route-11``); their hand-off passes its checks (``handoff-6``). Figures named
+the top of ``top-eco-40`` (the ECO of ``top-route-36`` after a clock stage, with the AXI divider
+out of its scan chain and the supply grid drawn again with its reinforcement) and the partition of
+``port-eco-3`` (the ECO of ``port-route-11``); their hand-off passes its checks (``handoff-7``). Figures named
 ``checks-8``, ``handoff-4``, ``ci-trial-3``,
 ``clean-signoff-3`` and ``grid-try-2`` were read on the layouts before the mends at the ports
 (``top-eco-9`` and ``port-route-5``), whose partition had no hold queue, and are kept until these
@@ -157,9 +157,9 @@ this grid on the routed layout. The drop figures below assume these sites and pa
 so the chip's bump plan must keep them, and it must keep VDDA on its own two bumps, separate from
 VDD. The limit of 2% on VDDA allows about 1.3 ohm from the bumps to the PLL's pins.
 
-A partition takes 69.0 mW, its six SRAMs taken at 1.5 mW each (``port-signoff-14``). The PLL is taken
-as 6 mW. The whole routed top takes 609.8 mW on the workload run, each partition counted with
-its own run's power (``top-signoff-9``).
+A partition takes 69.0 mW, its six SRAMs taken at 1.5 mW each (``port-signoff-15``). The PLL is taken
+as 6 mW. The whole routed top takes 609.7 mW on the workload run, each partition counted with
+its own run's power (``top-signoff-10``).
 
 Keep-outs and layers
 ====================
@@ -477,6 +477,13 @@ They rest on the logic activity of the sustained workload and on the 1.5 mW take
      - 0.56%
      - 1.55% (10.9 mV at ``u_port_xn``), 1.60% (11.2 mV at ``u_port_xp``), VDDA 1.23%
      - ``port-signoff-14``, ``top-signoff-9``
+   * - VDD, VSS and VDDA, reinforced grid, each partition at its run's 69.0 mW, ``top-eco-40``,
+       the layout handed over
+     - 1% partition, 2% top
+     - 0.56%
+     - 1.55% (10.9 mV at ``u_port_xn``), 1.60% (11.2 mV at ``u_port_xp``), VDDA 1.23% (8.6 mV at
+       ``u_pll``)
+     - ``port-signoff-15``, ``top-signoff-10``
 
 The top's figures count each partition with the 67.2 mW of its own run, 538 of the top's 590 mW,
 where that run is present. The drop solver takes each partition's current at the middle of its M6
@@ -563,9 +570,11 @@ Open items
 ==========
 
 Both levels are signed off on the layouts handed over: the partition's whole run
-(``port-signoff-14``) and then the top's (``top-signoff-9``) end in SIGNOFF PASS. Sign-off's timing of both levels passes
-(``port-slack-6``, ``top-slack-41``), and so does the hand-off (``handoff-6``). The items below
-stand open in the project's list of misses.
+(``port-signoff-15``) and then the top's (``top-signoff-10``) end in SIGNOFF PASS. Sign-off's
+timing of both levels passes (``port-signoff-15``, ``top-slack-44``), and so do flat timing across
+both levels (setup +1.2 ps, hold +7.2 ps), the top's clock insertion delay (648.8 ps against
+650 ps) and the project's other checks (``checks-17``), and the hand-off (``handoff-7``). The item
+below stands open in the project's list of misses.
 
 .. list-table::
    :header-rows: 1
@@ -574,12 +583,6 @@ stand open in the project's list of misses.
    * - item
      - figure
      - run
-   * - flat timing across both levels, which sign-off does not judge
-     - setup -5.5 ps on crossbar ends into the partitions' input registers; hold +7.2 ps
-     - ``checks-12``
-   * - clock insertion delay of the top
-     - 664.8 ps at ``u_regs.node_core[11]`` against 650 ps; 610.7 ps in the mean
-     - ``checks-12``
    * - the partition's floorplan targets
      - 72.3% of the core placed, against the 62% start
      - ``signoff/pending``
@@ -587,8 +590,6 @@ stand open in the project's list of misses.
 The following are not misses of a check but are still open for the integrator:
 
 * The arrival of the forwarded clocks at ``clk_net_out`` and ``clk_axi_out`` is not recorded.
-* The mean clock arrival lies 82.3 ps before the adapters' 650 ps, against 40 ps in the budget
-  derivation (``checks-8``).
 * The hand-off's Liberty views of ``rtr_top`` carry its pins, loads and limits but no timing
   arcs, because the core clock starts at the PLL inside the top and no clock enters at a port.
   Its LEF abstract has the M9 supply pins; the M8 straps stand in it as obstructions.

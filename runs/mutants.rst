@@ -230,3 +230,10 @@ draw takes the partitions as RTL and catches 27 of 30, and 15 of 20 in control l
 equivalent. Six of its survivors were survivors of ``top-signoff-5`` (README, Known weaknesses),
 and two are new, both in the NIC1 partition's turn logic: bit 0 of the VC address of an age read
 in the turn order's compare, and the value of the rank update's loop inverted.
+
+The partition's whole run on the bench with the eleven pairs (``port-signoff-15``, commit
+``c879e7b``, 80 minutes at ``-j 5``) ends in SIGNOFF PASS with 28 of 30 caught, the survivors 16
+and 23, and control 20 of 20 with 2 proved equivalent. The top's whole run that followed on the
+top of ``top-eco-40`` (``top-signoff-10``, commit ``82f5487``) ends in SIGNOFF PASS with the same
+counts and the same eight survivors as ``top-signoff-9``: the ``turn_age`` cases hold their heads
+at the X+ port, so the NIC1 partition's compare in the top's draw is not reached by them.

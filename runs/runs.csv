@@ -172,3 +172,19 @@ port-signoff-13,rtr_port,"whole sign-off of port-eco-3 at -j 5 with --record on 
 port-signoff-14,rtr_port,"whole sign-off of port-eco-3 at -j 5 with --record on commit d18d522 (86 min), the large compiles taken one at a time while free memory was below 12 GB: SIGNOFF PASS, 28 checks pass; mutants 27 of 30 (survivors 16, 19, 23), control 20 of 20; bench 12 runs with the age run; setup +1.3 ps, hold +7.3 ps, 69.0 mW, drop 0.56%",1.3,,7.3,,0,6724.9,32910,mutants.rst
 port-mutants-5,rtr_port,"sign-off's design, bench and mutant checks alone on commit 30b4f36 (the turn_age cases over eleven VC pairs), -j 3, 26 min beside top-signoff-9: bench 12 runs pass; mutants 28 of 30 (survivors 16 and 23), control 20 of 20",,,,,,,,mutants.rst
 top-signoff-9,rtr_top,"whole sign-off of top-eco-35 at -j 8 with --record on commit d18d522 (88 min), started as port-signoff-14 ended, the large compiles taken one at a time while free memory was below 12 GB and 16 GB of swap added: SIGNOFF PASS, 29 checks pass, levels reading port-signoff-14; mutants 27 of 30, control 15 of 20 (2 proved equivalent); setup +0.2 ps, hold +1.2 ps, 609.8 mW, drop VDD 1.55%, VSS 1.60%, VDDA 1.23%",0.2,,1.2,,0,,30930,mutants.rst
+port-signoff-15,rtr_port,"whole sign-off of port-eco-3 at -j 5 with --record on commit c879e7b (80 min), the bench with the turn_age cases over eleven VC pairs, the large compiles taken one at a time while free memory was below 12 GB and 16 GB of swap added: SIGNOFF PASS, 28 checks pass; mutants 28 of 30 (survivors 16 and 23), control 20 of 20 (2 proved equivalent); bench 15 items, enter_crossing 3,198 Gb/s; setup +1.3 ps, hold +7.3 ps, 69.0 mW",1.3,,7.3,,0,6724.9,32910,mutants.rst
+top-eco-36,rtr_top,"first form of the clock stage (NIC and Z delay cells BUFx4f SLVT, the register block's branch buffer sized to BUFx6f SLVT, row 0's tap wire routed again) and the timing ECO with the list of top-eco-35: 613 setup changes, 953 hold buffers, routing clean; not judged further",,,,,0,,,top_insertion.rst
+checks-13,rtr_top,"make clock-insertion on top-eco-36 and port-eco-3: FAILS, 658.4 ps at u_regs.node_core[13], 608.4 ps mean; the 18 loads of row 0's rerouted tap wire 12 ps later than on top-eco-35; partitions at most 647.5 ps",,,,,,,,top_insertion.rst
+top-eco-37,rtr_top,"the clock stage with Vt twins on the register block's branch (its tap wire kept) and the timing ECO with the list of top-eco-35: 610 setup changes, 990 hold buffers, SLVT 21.7%, routing clean",,,,,0,,,top_insertion.rst
+checks-14,rtr_top,"make clock-insertion flat-timing on top-eco-37 and port-eco-3 (CHECK_PATH_COUNT=2000): clock insertion passes, 646.8 ps at NIC1's SRAM clocks, 608.8 ps mean; flat timing FAILS setup -14.6 ps (X- to NIC1, slow func), hold +7.2 ps",-14.6,,7.2,,,,,top_insertion.rst
+top-eco-38,rtr_top,"timing ECO with the list corrected by the flat timing of top-eco-37 and top-slack-41 (272 setup, 50 hold ends): 624 setup changes, 990 hold buffers, routing clean",,,,,0,,,top_insertion.rst
+checks-15,rtr_top,"make clock-insertion flat-timing on top-eco-38 and port-eco-3: clock insertion passes, 647.2 ps, 608.1 ps mean; flat timing FAILS setup -2.4 ps (X- to NIC1), hold +7.2 ps",-2.4,,7.2,,,,,top_insertion.rst
+top-slack-42,rtr_top,"sign-off's slack of top-eco-38: setup +5.1 ps, hold +2.6 ps",5.1,,2.6,,,,,top_insertion.rst
+top-eco-39,rtr_top,"timing ECO with the list corrected by top-slack-42 and the flat timing of top-eco-38 (274 setup, 61 hold ends): 626 setup changes, 996 hold buffers, SLVT 21.75%, routing clean",,,,,0,,,top_insertion.rst
+checks-16,rtr_top,"make clock-insertion flat-timing on top-eco-39 and port-eco-3: clock insertion passes, 646.3 ps, 607.6 ps mean; flat timing FAILS setup -5.7 ps (X- to NIC1, whose rebuffer6511 the ECO sized from BUFx2 to BUFx10 in each of top-eco-37 to 39 for 37 ps in its own estimate before routing, while its own timing after routing read the end at 7.5 ps on top-eco-38 and 5.1 ps on top-eco-39, against 6.5 ps before), hold +7.2 ps",-5.7,,7.2,,,,,top_insertion.rst
+top-slack-43,rtr_top,"sign-off's slack of top-eco-39: setup +3.3 ps, hold +3.3 ps",3.3,,3.3,,,,,top_insertion.rst
+top-eco-40,rtr_top,"timing ECO with the list corrected by top-slack-43 and the flat timing of top-eco-39, setup margin 6 ps, hold 3 ps, 16 loads of slow drivers on failing flat paths for transition (293 setup, 61 hold ends): 646 setup changes, 13 transition changes, 996 hold buffers, SLVT 21.8%, routing and layout check clean",3.8,,3.5,,0,,60724,top_insertion.rst
+checks-17,both,"make -k checks on top-eco-40 and port-eco-3: every check passes; clock insertion 648.8 ps at NIC1's SRAM clocks, 610.4 ps mean over 67,722 sinks; port-register skew 42.1 ps SS, 60.9 ps FF; flat timing setup +1.2 ps (slow func), hold +7.2 ps (fast func); scan shift, X-propagation, Vt mix (17.6% and 21.8% SLVT), feed points",1.2,,7.2,,,,,top_insertion.rst
+top-slack-44,rtr_top,"sign-off's slack of top-eco-40: setup +3.8 ps, hold +3.5 ps",3.8,,3.5,,,,,top_insertion.rst
+handoff-7,both,"make handoff on top-eco-40 and port-eco-3 at 2,000 paths a group: every view present and every check passes; 12 boundary paths through the partition's views agree with flat timing within 10 ps; flat timing in the hand-off +1.2 ps setup (slow func), +7.2 ps hold (fast func)",1.2,,7.2,,,,,top_insertion.rst
+top-signoff-10,rtr_top,"whole sign-off of top-eco-40 at -j 8 with --record on commit 82f5487 (130 min), started as port-signoff-15 had ended and the top's ECO was closed, the large compiles taken one at a time while free memory was below 12 GB and 16 GB of swap added: SIGNOFF PASS, 29 checks pass, levels reading port-signoff-15; mutants 27 of 30, control 15 of 20 (2 proved equivalent), the survivors of top-signoff-9; setup +3.8 ps, hold +3.5 ps, 609.7 mW, drop VDD 1.55%, VSS 1.60%, VDDA 1.23%",3.8,,3.5,,0,6700.9,30930,top_insertion.rst

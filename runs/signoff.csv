@@ -25,16 +25,16 @@ rtr_top,bench_latency_cycles,7
 rtr_top,bench_throughput_gbps,3200
 rtr_top,bench_turn_wrap_gbps,3200
 rtr_top,bench_uniform_gbps,2032
-rtr_top,cell_area_um2,6728.79
+rtr_top,cell_area_um2,6700.9
 rtr_top,core_area_um2,151812
 rtr_top,die_area_um2,153600
 rtr_top,excepted_endpoints,2219
 rtr_top,exceptions,16
-rtr_top,hold_slack_ns,0.001178
+rtr_top,hold_slack_ns,0.003539
 rtr_top,max_delays_ns,0.8
 rtr_top,period_ns,6.4
-rtr_top,power_mw,609.761
-rtr_top,setup_slack_ns,0.00022
+rtr_top,power_mw,609.651
+rtr_top,setup_slack_ns,0.003838
 rtr_top,synth_cells,30930
 rtr_top,timed_endpoints,27901
-rtr_top,wire_length_um,1.85603e+06
+rtr_top,wire_length_um,1.85537e+06
