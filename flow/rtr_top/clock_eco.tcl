@@ -3,8 +3,8 @@
 # a cell of its own kind of another strength or Vt, in place. A Vt twin has its cell's footprint
 # and pins and keeps its wires. Cells whose width changes are legalized with every other cell
 # locked, and the nets on them, or on any cell that moved, are routed again: so a change ahead of
-# a long tap wire leaves that wire as the tree's routing drew it (routed again, row 0's tap wire
-# read 12 ps slower at all its 18 loads). The timing ECO then starts from this layout, so that its
+# a long tap wire leaves that wire as the tree's routing drew it, since a tap wire routed again
+# here reads slower at all its loads. The timing ECO then starts from this layout, so that its
 # own timing, its path list and its hold repair see the new tree.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL

@@ -164,21 +164,15 @@ export GDS_ALLOW_EMPTY = netpll|fakeregfile_128x64
 
 # eco
 # Clock buffers and clock gates given another master on the routed layout, ahead of the timing
-# ECO (clock_eco.tcl), as NAME=MASTER. With the partitions' own latency up to 241 ps to their
-# SRAMs, the routed top reached 651.5 and 653.9 ps at the NIC partitions' SRAM clocks and 664.8 ps
-# at six registers of the register block, against the 650 ps insertion limit (checks-12,
-# top-eco-35):
-# - The delay cells of the NIC and Z rows' branches drive the longest wires to the two pin drivers
-#   of their row, with 82 to 87 ps (NIC) and 67 to 71 ps (Z) of transition at the drivers, and put
-#   those partitions' pins 12 to 20 ps after the X and Y rows' (393 to 395 ps). BUFx4f (SLVT) in
-#   place of BUFx4 brings the NIC pins to about 405 ps and the Z pins to about 399 ps. It also
-#   moves the worst crossbar paths, from the NIC and Z rows to the X rows, towards those in the
-#   other direction, which had 3 to 8 ps more slack.
-# - The gated branch of u_regs.node_core[6] to [11] has a BUFx4 (LVT) ahead of its clock gate, fed
-#   by row 0's tap wire with 118 ps of transition, and a BUFx8 (LVT) after it. Their SLVT twins and
-#   the gate's (ICGx1) take those registers to about 640 ps. The next latest branch of row 0, the
-#   gate of u_regs.node_core[12] to [17] at about 646 ps, gets the gate's SLVT twin. Vt twins keep
-#   their wires, so that row 0's tap wire is not routed again.
+# ECO (clock_eco.tcl), as NAME=MASTER. A partition reaches its SRAM clocks about 241 ps after its
+# pin, so the pins stay under about 409 ps for the 650 ps insertion limit.
+# - The delay cells of the NIC and Z rows' branches drive the longest wires to their rows' two pin
+#   drivers. BUFx4f (SLVT) in place of BUFx4 keeps those pins within 10 ps of the X and Y rows'
+#   and under that figure, and evens the crossbar's paths between the south and north rows.
+# - The gated branch of u_regs.node_core[6] to [11] hangs on row 0's long tap wire. The SLVT twins
+#   of its two buffers and of its gate, and of the gate of u_regs.node_core[12] to [17], keep the
+#   register block under the limit; Vt twins keep their wires, so the tap wire is not routed again.
+# Record of the top's clock insertion and flat timing.
 export ECO_CLOCK_CELLS = clk_port0_delay0_buf=BUFx4f_ASAP7_75t_SL clk_port1_delay0_buf=BUFx4f_ASAP7_75t_SL \
   clkbuf_1_7__f_clk_row0=BUFx4_ASAP7_75t_SL clockgate$$_2=ICGx1_ASAP7_75t_SL clkbuf_0__05238_=BUFx8_ASAP7_75t_SL \
   clockgate$$_3=ICGx1_ASAP7_75t_SL
